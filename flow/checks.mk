@@ -6,7 +6,7 @@ IR_DIR     := build/ir
 IR_TESTS   := $(IR_DIR)/tests
 LAYOUT_DIR := build/layout_checks
 
-.PHONY: ir-maps ir-dev-power ir-fails layout-checks layout-checks-fails power-sources
+.PHONY: ir-maps ir-dev-power ir-fails layout-checks layout-checks-fails power-sources layout-picture
 
 # The kit's view lists and flow settings, as the ORFS makefile resolves them.
 $(IR_DIR)/views.txt $(LAYOUT_DIR)/views.txt: $(wildcard flow/config.mk flow/design.mk flow/finish.mk)
@@ -95,3 +95,11 @@ power-sources:
 	sed 's|^include = .*|include = ["signoff/lhotse_hme.limits.toml", "signoff/lhotse_hme.power.toml"]|' \
 	  signoff/lhotse_hme.toml > $(IR_DIR)/validate/lhotse_hme.toml
 	signoff validate $(IR_DIR)/validate/lhotse_hme.toml
+
+# LAYOUT PICTURE
+# The routed layers of the final GDS as a small PNG, for the README and runs/.
+PICTURE_GDS ?= $(FLOW_RESULTS)/6_final.gds
+PICTURE_PNG ?= build/pictures/layout_routed.png
+
+layout-picture:
+	$(FLOW_PYTHON) flow/gds_picture.py $(PICTURE_GDS) $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(PICTURE_PNG)

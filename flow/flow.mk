@@ -3,9 +3,13 @@ FLOW_HOME   ?= /opt/orfs/flow
 DESIGN_JSON ?= design.json
 FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-# The router's result depends on its thread count, so the count is fixed. Detailed routing ran out of the
-# machine's 48 GB at 14 threads (40% of the first pass) and at 8 (75%), so it runs on 4.
-ROUTE_CORES  ?= 4
+# The router's result depends on its thread count, so the count is fixed.
+ROUTE_CORES  ?= 12
+
+# The detailed router keeps every worker of a batch (about a thousand on this die) until the batch ends. With
+# the C library's allocator the freed batches stayed with the process, which grew past the machine's 48 GB
+# at 8 and 14 threads. jemalloc hands them back, so the router runs under it.
+ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 FLOW_DIR     ?= build/flow
 FLOW_RESULTS := $(FLOW_DIR)/results/asap7/lhotse_hme/base
 FLOW_LOGS    := $(FLOW_DIR)/logs/asap7/lhotse_hme/base
@@ -24,7 +28,8 @@ FLOW_GLOBAL_FILES    := flow/config.mk $(FLOW_SDC_FILES)
 FLOW_PLACE_FILES     := flow/config.mk flow/place_repair.tcl flow/place_check.tcl $(FLOW_SDC_FILES)
 FLOW_CTS_FILES       := flow/cts.mk flow/cts_pre.tcl flow/scan_stitch.tcl flow/cts_post.tcl flow/clock_balance.tcl $(FLOW_SDC_FILES)
 FLOW_ROUTE_FILES     := flow/route.mk flow/global_route_post.tcl $(FLOW_SDC_FILES)
-FLOW_FINAL_FILES     := flow/route.mk flow/final_pre.tcl $(FLOW_SDC_FILES)
+FLOW_DETAIL_FILES    := flow/detail_route.mk flow/detail_route_pre.tcl
+FLOW_FINAL_FILES     := flow/route.mk flow/detail_route.mk flow/final_pre.tcl $(FLOW_SDC_FILES)
 
 .PHONY: synth floorplan place cts global-route route final gds ci-flow check-floorplan check-floorplan-fails check-flow-fails flow-inputs
 
@@ -106,10 +111,11 @@ $(FLOW_STAMPS)/global_route.done: $(FLOW_STAMPS)/global_route.hash
 global-route: $(FLOW_STAMPS)/global_route.done
 
 $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/global_route.done flow-inputs
-	@flow/hash_inputs.sh $@ $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_ROUTE_FILES)
+	@flow/hash_inputs.sh $@ $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_ROUTE_FILES) $(FLOW_DETAIL_FILES)
 
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc SKIP_REPORT_METRICS=1 NUM_CORES=$(ROUTE_CORES)
+	@test -f $(ROUTE_MALLOC) || { echo "flow: $(ROUTE_MALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
+	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc SKIP_REPORT_METRICS=1 NUM_CORES=$(ROUTE_CORES)
 	touch $@
 
 route: $(FLOW_STAMPS)/route.done

@@ -82,3 +82,49 @@ database has 226,012 placed cells. These figures are with placement
 parasitics and both corners loaded. Not checked here: the skew and arrivals
 of the built stage at the fast corner, which ``make layout-checks`` reports
 on the final database.
+
+SRAM clock drivers
+------------------
+
+The global route of that tree showed each SRAM clock 240 ps late, because
+the SRAMs hung on the balancing chains of register leaves
+(global_route.rst). The stage of commit aa9b5ec gives each SRAM clock pin a
+BUFx8 of its own, fed from the input of the nearest ungated register leaf's
+buffer, before the balancing pass measures the leaves. The stage ran again
+on the same placed database (``make cts``, 8 threads, 62 minutes):
+
+.. code-block:: text
+
+   cts: u_ref_full_bank0.u_macro clocked by clkbuf_u_ref_full_bank0.u_macro from clknet_4_11__leaf_clk_regs
+   clock balance: 3962 leaves, mean arrival 337 to 561 ps, target 527 ps
+   clock balance: 4020 buffers, leaf means now 515 to 559 ps
+   final |  11 | 2612 |  39 | 2 | 23 | +0.0% | -28.156 | -1812.1 | -4720.3 | 504 | (setup repair)
+   [INFO RSZ-0032] Inserted 1008 hold buffers.
+   tns max -4683.39
+   wns max -28.16
+   worst slack min -17.56
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner, placement parasitics)
+     - 5fe4552
+     - aa9b5ec
+   * - setup WNS
+     - -44.5 ps
+     - -28.2 ps
+   * - setup TNS
+     - -18.0 ns
+     - -4.7 ns
+   * - hold WNS (20 ps repair margin not included)
+     - -51.7 ps
+     - -17.6 ps
+   * - hold buffers, cell area added by hold repair
+     - 2,277, +6.5%
+     - 1,008, +6.2%
+   * - placed cells after the stage
+     - 226,012
+     - 224,862
+
+The hold misses at the SRAM write-data inputs are gone; the worst hold end
+is now a scan input between leaves.

@@ -31,11 +31,48 @@ memory on the machine's 48 GB.
    Command terminated by signal 9
    Out of memory: Killed process 22104 (openroad.bin) ... anon-rss:48900592kB
 
-The router held about 21 GB once pin access was done, and the rest grew with
-the workers and the violations they carried. The next attempt runs on 4
-threads (flow/flow.mk). If that also runs out, the design must shrink: the
-cell count is already listed against the size limit (signoff/pending), and
-the largest register groups (the coarse search's word cache and the region
-buffers with their multiplexers) are where area would be taken from. No GDS, final
-database or sign-off run followed, so the routing, DRC, LVS, parasitics and
-final-netlist checks have not run on this design yet.
+The router held about 21 GB after the first tenth of its first pass and
+grew with the routed share, almost regardless of the thread count.
+
+Cause and fix
+-------------
+
+The router cuts the die into tiles of seven gcells and routes them in four
+checkerboard batches, each of up to 1,024 tiles, and each tile keeps its
+routing grid, widened by 2 um on every side, until its whole batch has
+ended. On the global router's 0.57 um gcells this die has 4,641 tiles, so
+one batch holds 1,024 tiles of 8 um by 8 um with their overlaps. Two trials
+on the same global-route database (8 threads) separated the two effects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - allocator, gcells
+     - 10% of the first pass
+     - 20%
+     - 30%
+     - 40%
+     - end
+   * - C library, 0.57 um
+     - 21.4 GB
+     - 36.6 GB
+     - 40.1 GB
+     - 40.0 GB
+     - killed at 49.0 GB (70%)
+   * - jemalloc, 0.57 um
+     - 20.3 GB
+     - 34.6 GB
+     - 13.9 GB
+     - 29.9 GB
+     - killed at 43.4 GB (45%, with a 5.6 GB job beside it)
+
+With the C library's allocator the memory of an ended batch stayed with the
+process, and the next batch came on top. jemalloc gives it back, so memory
+falls after every batch, but one batch alone still reached over 43 GB.
+
+The route stage now runs under jemalloc (``ROUTE_MALLOC`` in flow/flow.mk)
+and gives the detailed router gcells twice as wide as the global router's
+(flow/detail_route_pre.tcl). A quarter as many tiles then cover the die,
+290 to a batch, and their widened areas add up to about two thirds as much.
+The guides keep their global-route boxes. With both, the stage runs on 12
+threads.

@@ -67,3 +67,66 @@ one-cycle full-level read 240 ps and also explains the hold misses at the
 SRAM write-data inputs. The fix for the next run is a driver of its own at
 each SRAM clock pin, with its arrival set to or ahead of the registers that
 it feeds, since the read path is the one that binds.
+
+Second global route
+-------------------
+
+The tree with SRAM clock drivers of aa9b5ec (clock_tree.rst) was routed
+globally with the same settings (22 minutes, 7.4 GB). Again there is no
+overflow, after the same extra iterations:
+
+.. code-block:: text
+
+   M2             1476506        725584           49.14%             0 /  0 /  0
+   M7             1209046         56378            4.66%             0 /  0 /  0
+   Total          9406479       2878272           30.60%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2034067 um
+   tns max -190288.47
+   wns max -328.37
+   worst slack min -49.10
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner, global routes)
+     - 5fe4552
+     - aa9b5ec
+   * - setup WNS
+     - -407.3 ps
+     - -328.4 ps
+   * - setup TNS
+     - -295.9 ns
+     - -190.3 ns
+   * - hold WNS
+     - -111.7 ps
+     - -49.1 ps
+   * - wirelength
+     - 2.045 m
+     - 2.034 m
+
+The SRAM read path no longer leads. The 30 worst ends are now full-level
+region registers (``u_full.g_region[*].u_region.row_data[17][*]``) fed from
+the loader's byte-rotation selects. One path, from a separate analysis of
+the same global routes:
+
+.. code-block:: text
+
+     1    0.82   ...  598.18 ^ u_full.u_loader.data_select[0][10]$_DFFE_PP_/CLK
+     8   42.34  150.08   61.08  767.02 v _246127_/Y (INVx4_ASAP7_75t_R)
+     9   25.20   94.47  237.15 1004.17 v place35478/Y (BUFx3_ASAP7_75t_L)
+     ...
+                                1693.44 v u_full.g_region[2].u_region.row_data[17][78]$_DFF_P_/D
+                        1408.17 ^ u_full.g_region[2].u_region.row_data[17][78]$_DFF_P_/CLK
+     -324.31   slack (VIOLATED)
+
+Two faults add up there. The select register is clocked at 598 ps, behind
+five balancing buffers, while the region registers behind their clock gate
+arrive at 467 ps, so the path loses 131 ps to skew in the wrong direction.
+The measured leaf means of the balancing pass (placement parasitics) put
+both near 530 ps, so the balance does not hold on the global routes. And the
+select itself fans out through a buffer tree with a 237 ps stage on a long
+wire, 1,095 ps of data path against the 941 ps period. The next closure
+work is a copy of the select registers for each region and byte group, and
+the balance measured on routed parasitics. The repair after global routing
+stays off (flow/route.mk), so this pass goes to detailed routing with these
+misses.
