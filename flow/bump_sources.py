@@ -6,6 +6,7 @@ from openroad import Design, Tech
 
 LAYER = "M9"
 NETS = ("VDD", "VSS")
+PITCH = 4.0  # um between feed points under a pad
 
 database, target = Path(sys.argv[1]), Path(sys.argv[2])
 if not database.is_file():
@@ -18,14 +19,14 @@ block = design.getBlock()
 scale = block.getDbUnitsPerMicron()
 
 
-def on_strap(net, x, y):
+def strap_under(net, x, y):
     for wire in net.getSWires():
         for box in wire.getWires():
             if box.isVia() or box.getTechLayer().getName() != LAYER:
                 continue
             if box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax():
-                return True
-    return False
+                return box
+    return None
 
 
 # FEED POINTS
@@ -39,10 +40,19 @@ for inst in block.getInsts():
     net = supplies[0]
     box = inst.getBBox()
     x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
-    if not on_strap(net, x, y):
+    strap = strap_under(net, x, y)
+    if strap is None:
         sys.exit(f"bump_sources: bump {inst.getName()} at ({x / scale:g}, {y / scale:g}) is on no {LAYER} strap "
                  f"of {net.getName()}")
-    points[net.getName()].append((x / scale, y / scale, inst.getName()))
+
+    # The pad feeds the strap over all of their overlap, as the own IR map's source squares do, so the
+    # overlap gets a point every PITCH um and its edges.
+    left, right = max(box.xMin(), strap.xMin()), min(box.xMax(), strap.xMax())
+    bottom, top = max(box.yMin(), strap.yMin()), min(box.yMax(), strap.yMax())
+    step = int(PITCH * scale)
+    xs = sorted({*range(left, right, step), right})
+    ys = sorted({*range(bottom, top, step), top})
+    points[net.getName()].extend((px / scale, py / scale, inst.getName()) for px in xs for py in ys)
 
 for name in NETS:
     if not points[name]:
@@ -56,4 +66,6 @@ for name in NETS:
         lines.append(f'  ["{LAYER}", {x:.3f}, {y:.3f}],  # {bump}')
     lines.append("]")
 target.write_text("\n".join(lines) + "\n")
-print(f"bump_sources: {', '.join(f'{len(points[name])} on {name}' for name in NETS)} written to {target}")
+counts = ", ".join(f"{len({bump for *_, bump in points[name]})} bumps ({len(points[name])} points) on {name}"
+                   for name in NETS)
+print(f"bump_sources: {counts} written to {target}")
