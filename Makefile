@@ -76,7 +76,7 @@ ci:
 # final netlist and layout, and the hand-off views. Every step runs; the target fails if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := signoff-full gate-scan gate-xcheck gate-mbist ir-maps layout-checks handoff
+SIGNOFF_STEPS := signoff-full gate-scan gate-xcheck gate-mbist ir-maps layout-checks layout-picture handoff
 
 signoff-full: $(FLOW_STAMPS)/final.done
 	signoff run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/full

@@ -585,6 +585,7 @@ of 361.044 by 200.34 um (72,333 um2). The outline is fixed at RTL freeze:
      - 73,562.7 um2
    * - core
      - (1.026, 1.08) to (362.07, 201.42) um
+
 Inputs enter on the west edge and outputs leave on the east edge, grouped by
 interface in bus order. The data flow runs west to east and each memory sits
 at the edge beside the unit that reads it.

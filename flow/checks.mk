@@ -58,7 +58,7 @@ ir-fails: $(IR_DIR)/views.txt
 # LAYOUT CHECKS
 LAYOUT_ODB  ?= $(FLOW_RESULTS)/6_final.odb
 LAYOUT_SDC  ?= constraints/func.sdc
-LAYOUT_SPEF ?=
+LAYOUT_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 LAYOUT_STEPS := cells slow fast
 
 # Arguments: step, database, SDC, output folder

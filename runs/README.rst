@@ -88,3 +88,23 @@ reached.
      - 14,011 and 27,470 (unfinished pass)
      - 226,012 cells
      - detailed_route.rst
+   * - clock tree, SRAM clock drivers
+     - aa9b5ec
+     - clock tree with setup and hold repair
+     - -28.2
+     - -4.7
+     - -17.6
+     - n/r
+     - n/r
+     - +6.2% in hold repair (224,862 cells)
+     - clock_tree.rst
+   * - global route, SRAM clock drivers
+     - aa9b5ec
+     - global route, repair left out
+     - -328.4
+     - -190.3
+     - -49.1
+     - 0
+     - n/r
+     - 224,862 cells
+     - global_route.rst

@@ -130,3 +130,47 @@ work is a copy of the select registers for each region and byte group, and
 the balance measured on routed parasitics. The repair after global routing
 stays off (flow/route.mk), so this pass goes to detailed routing with these
 misses.
+
+The 3,288 failing ends of that analysis, grouped by unit (the largest
+groups by total negative slack):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ends
+     - group
+     - worst (ps)
+     - total (ns)
+   * - 432
+     - full-level region registers (``u_full.g_region[*]``)
+     - -324.3
+     - -73.2
+   * - 1,031
+     - half-level region (``u_half.u_region``)
+     - -115.2
+     - -36.2
+   * - 418
+     - full-level SAD array (``u_full.u_sad``)
+     - -136.2
+     - -20.2
+   * - 178
+     - strip input (``u_input.u_strip``)
+     - -131.0
+     - -5.6
+   * - 105
+     - H macro inputs (``u_ref_half_bank*``)
+     - -142.8
+     - -7.0
+   * - 124
+     - second half-level SAD array (``u_half.u_sad1``)
+     - -86.3
+     - -3.7
+   * - about 700
+     - SATD terms, sums and differences (``u_satd``)
+     - -124.5
+     - about -20
+
+The misses are spread over every datapath unit, not one path, so closing
+them takes more than a repair pass: the clock balance measured on routed
+parasitics, copies of the high-fanout select registers, and the repair
+after routing, which this pass leaves out.
