@@ -37,8 +37,10 @@ def write_lef(path):
 
 
 def write_gds(path):
+    # The platform's cell GDS use 0.25 nm units, and the GDS merge takes the units of the file it reads last:
+    # a bump GDS in 1 nm units drew the whole die four times too large.
     layout = kdb.Layout()
-    layout.dbu = 0.001
+    layout.dbu = 0.00025
     pad = kdb.DBox(0, 0, SIZE, SIZE)
     for name, pin, _ in CELLS:
         cell = layout.create_cell(name)

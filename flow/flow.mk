@@ -45,11 +45,13 @@ $(FLOW_STAMPS)/bump.done: $(FLOW_STAMPS)/bump.hash
 	touch $@
 
 # SYNTHESIS
-$(FLOW_STAMPS)/synth.hash: flow-inputs
+# Synthesis reads the bump LEF, and only the final GDS reads the bump GDS.
+$(FLOW_STAMPS)/synth.hash: $(FLOW_STAMPS)/bump.done flow-inputs
 	@test -f $(DESIGN_JSON) || { echo "flow: $(DESIGN_JSON) is missing"; exit 1; }
-	@flow/hash_inputs.sh $@ $(DESIGN_JSON) $$(python3 flow/design_files.py $(DESIGN_JSON) files) $(FLOW_SYNTH_FILES)
+	@flow/hash_inputs.sh $@ $(DESIGN_JSON) $$(python3 flow/design_files.py $(DESIGN_JSON) files) $(FLOW_SYNTH_FILES) \
+	  $(FLOW_DIR)/bump/hme_bump.lef
 
-$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash $(FLOW_STAMPS)/bump.done
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	for sdc in $(FLOW_SDC_FILES); do \
@@ -121,8 +123,8 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash
 route: $(FLOW_STAMPS)/route.done
 
 # FINAL DATABASE AND GDS
-$(FLOW_STAMPS)/final.hash: $(FLOW_STAMPS)/route.done flow-inputs
-	@flow/hash_inputs.sh $@ $(FLOW_RESULTS)/5_route.odb $(FLOW_FINAL_FILES)
+$(FLOW_STAMPS)/final.hash: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/bump.done flow-inputs
+	@flow/hash_inputs.sh $@ $(FLOW_RESULTS)/5_route.odb $(FLOW_FINAL_FILES) $(FLOW_DIR)/bump/hme_bump.gds
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash
 	$(ORFS) do-finish

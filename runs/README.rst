@@ -5,6 +5,10 @@ One row per run that decided something. Slack is at the slow corner with
 ideal clocks unless the stage says otherwise; "n/r" means the stage was not
 reached.
 
+layout_routed.png is drawn from the final GDS by ``make layout-picture``
+(flow/gds_picture.py) and copied here; layout_placed.png shows the placed
+database of 72f9bc2.
+
 .. list-table::
    :header-rows: 1
 
@@ -108,3 +112,13 @@ reached.
      - n/r
      - 224,862 cells
      - global_route.rst
+   * - detailed route and final
+     - 67ef533
+     - GDS and final database
+     - -303.5 (signoff, SS)
+     - -143.5
+     - -53.1 (FF)
+     - 0
+     - 0 (router); drc not finished
+     - 31,214 cells and 13,666 macros, 62.0%
+     - detailed_route.rst, signoff.rst

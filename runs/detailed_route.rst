@@ -76,3 +76,55 @@ and gives the detailed router gcells twice as wide as the global router's
 290 to a batch, and their widened areas add up to about two thirds as much.
 The guides keep their global-route boxes. With both, the stage runs on 12
 threads.
+
+Routed
+------
+
+The global route of aa9b5ec (224,862 cells) then routed clean on 12
+threads in 2 hours 43 minutes, with a peak of 34.1 GB (``make route``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+     - time
+     - router's peak
+   * - 0
+     - 73,311
+     - 46 min
+     - 32.8 GB
+   * - 1
+     - 8,685
+     - 46 min
+     - 33.3 GB
+   * - 2
+     - 7,352
+     - 37 min
+     - 33.3 GB
+   * - 3
+     - 115
+     - 18 min
+     - 33.3 GB
+   * - 4
+     - 3
+     - 5 min
+     - 33.3 GB
+   * - 5
+     - 0
+     - 8 s
+     - 33.3 GB
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 1657020 um.
+   Total number of vias = 2241933.
+   [INFO ANT-0002] Found 0 net violations.
+   Elapsed time: 2:43:16[h:]min:sec. CPU time: user 101237.36 sys 1079.44 (1044%). Peak memory: 34142344KB.
+
+The first pass's 73,311 markers were mostly end-of-line keep-out and
+recheck markers on M2 to M4, and the router cleared them in the passes that
+rip up everything. Wire length fell from 2.03 m in the global route to
+1.66 m.

@@ -56,3 +56,15 @@ model = ["tb/sram/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/sram/fakeram7_128x64.sv"]
+
+# BUMP CELLS
+# Written by flow/bump.py: a 16 um M9 pad each, with no devices.
+[[macro]]
+name = "hme_bump_vdd"
+lef = "build/flow/bump/hme_bump.lef"
+gds = "build/flow/bump/hme_bump.gds"
+
+[[macro]]
+name = "hme_bump_vss"
+lef = "build/flow/bump/hme_bump.lef"
+gds = "build/flow/bump/hme_bump.gds"
