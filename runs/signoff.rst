@@ -6,8 +6,8 @@ stage (``make final``: fill, extraction, GDS, 20 minutes) and then to
 ``signoff run`` by groups, each with its own output folder, so that the
 groups that finished first could be read before the session ended. The
 full run with ``--record`` has not run yet, so runs/signoff.csv is not
-written, and the groups logic, function (gatesim), routing and drc had not
-finished when these figures were taken.
+written, and the groups logic, function (gatesim) and drc had not finished
+when these figures were taken.
 
 The first GDS was drawn four times too large. The merge takes the database
 unit of the last GDS that it reads, and the bump cells' GDS was written in
@@ -27,7 +27,7 @@ bump cells are named under [[macro]] with their LEF and GDS. Then:
    * - check
      - verdict
      - figure
-   * - placement, grid, macros, power, lvs, parasitics, corners
+   * - placement, grid, macros, power, routing, lvs, parasitics, corners
      - pass
      - workload power 136.4 mW at TT (cells 79.6, macros 37.6 from Liberty, 19.2 added)
    * - antenna
@@ -72,3 +72,9 @@ The project's own checks on the same final netlist and layout:
      - SLVT 9.1% of 224,862 cells; utilization 62.0%; clock insertion 414.8 to 610.6 ps at SS (skew 343.0 ps) and 257.2 to 408.3 ps at FF, from the final SPEF
    * - ``make ir-maps`` (1.25 times 136.4 mW)
      - VDD 2.87% passes; VSS 3.13% fails against 3%
+
+``make handoff`` then wrote the GDS, LEF abstract, Liberty at the slow,
+typical and fast corners (a session each), netlist, SPEF, SDC, bump map, pin
+order and IR report into build/handoff from the same database. Not run on
+it yet: the logic and function groups, drc, and the whole ``make signoff``
+from a clean checkout.
