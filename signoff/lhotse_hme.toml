@@ -1,6 +1,9 @@
 include = ["signoff/lhotse_hme.limits.toml", "signoff/lhotse_hme.power.toml"]
 design = "design.json"
 
+# The final netlist has about 225,000 cells, so its compile and simulations get three times the usual time-outs.
+patience = 3
+
 [files]
 synth = "build/flow/results/asap7/lhotse_hme/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/lhotse_hme/base/6_final.odb"
