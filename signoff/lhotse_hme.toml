@@ -43,6 +43,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement before the clock tree; the RTL ties scan_out low"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["m_cfg_data[21]", "m_cfg_data[22]", "m_cfg_data[23]"]
+reason = "a readback word carries register bits 23 to 0, and no register has a field above bit 20, so these bits are always 0"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
