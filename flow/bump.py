@@ -3,7 +3,11 @@ from pathlib import Path
 
 import klayout.db as kdb
 
-SIZE = 16.0  # um, square pad on M9
+# M9 may be at most 2 um wide, so the 14 um pad is drawn as five 2 um fingers, 1 um apart, which line up
+# with the fingers of the M9 strap under each bump column.
+SIZE = 14.0  # um
+FINGER = 2.0
+FINGER_PITCH = 3.0
 M9 = (90, 0)
 M9_PIN = (90, 251)
 M9_LABEL = (90, 2)
@@ -14,13 +18,13 @@ LEF_MACRO = """MACRO {name}
   ORIGIN 0 0 ;
   FOREIGN {name} 0 0 ;
   SIZE {size:.3f} BY {size:.3f} ;
-  SYMMETRY X Y R90 ;
+  SYMMETRY X Y ;
   PIN {pin}
     DIRECTION INOUT ;
     USE {use} ;
     PORT
       LAYER M9 ;
-        RECT 0.000 0.000 {size:.3f} {size:.3f} ;
+{rects}
     END
   END {pin}
 END {name}
@@ -29,9 +33,15 @@ END {name}
 CELLS = [("hme_bump_vdd", "VDD", "POWER"), ("hme_bump_vss", "VSS", "GROUND")]
 
 
+def fingers():
+    count = int(round((SIZE - FINGER) / FINGER_PITCH)) + 1
+    return [(index * FINGER_PITCH, 0.0, index * FINGER_PITCH + FINGER, SIZE) for index in range(count)]
+
+
 def write_lef(path):
+    rects = "\n".join(f"        RECT {left:.3f} {bottom:.3f} {right:.3f} {top:.3f} ;" for left, bottom, right, top in fingers())
     text = "VERSION 5.8 ;\nBUSBITCHARS \"[]\" ;\nDIVIDERCHAR \"/\" ;\n\n"
-    text += "\n".join(LEF_MACRO.format(name=name, pin=pin, use=use, size=SIZE) for name, pin, use in CELLS)
+    text += "\n".join(LEF_MACRO.format(name=name, pin=pin, use=use, size=SIZE, rects=rects) for name, pin, use in CELLS)
     text += "\nEND LIBRARY\n"
     path.write_text(text)
 
@@ -41,11 +51,12 @@ def write_gds(path):
     # a bump GDS in 1 nm units drew the whole die four times too large.
     layout = kdb.Layout()
     layout.dbu = 0.00025
-    pad = kdb.DBox(0, 0, SIZE, SIZE)
     for name, pin, _ in CELLS:
         cell = layout.create_cell(name)
-        for layer in (M9, M9_PIN, BOUNDARY):
-            cell.shapes(layout.layer(*layer)).insert(pad)
+        for left, bottom, right, top in fingers():
+            for layer in (M9, M9_PIN):
+                cell.shapes(layout.layer(*layer)).insert(kdb.DBox(left, bottom, right, top))
+        cell.shapes(layout.layer(*BOUNDARY)).insert(kdb.DBox(0, 0, SIZE, SIZE))
         cell.shapes(layout.layer(*M9_LABEL)).insert(kdb.DText(pin, kdb.DTrans(SIZE / 2, SIZE / 2)))
     layout.write(str(path))
 

@@ -19,14 +19,15 @@ block = design.getBlock()
 scale = block.getDbUnitsPerMicron()
 
 
-def strap_under(net, x, y):
+def straps_under(net, pad):
+    found = []
     for wire in net.getSWires():
         for box in wire.getWires():
             if box.isVia() or box.getTechLayer().getName() != LAYER:
                 continue
-            if box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax():
-                return box
-    return None
+            if box.xMin() < pad.xMax() and pad.xMin() < box.xMax() and box.yMin() < pad.yMax() and pad.yMin() < box.yMax():
+                found.append(box)
+    return found
 
 
 # FEED POINTS
@@ -40,19 +41,20 @@ for inst in block.getInsts():
     net = supplies[0]
     box = inst.getBBox()
     x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
-    strap = strap_under(net, x, y)
-    if strap is None:
+    straps = straps_under(net, box)
+    if not any(strap.xMin() <= x <= strap.xMax() and strap.yMin() <= y <= strap.yMax() for strap in straps):
         sys.exit(f"bump_sources: bump {inst.getName()} at ({x / scale:g}, {y / scale:g}) is on no {LAYER} strap "
                  f"of {net.getName()}")
 
-    # The pad feeds the strap over all of their overlap, as the own IR map's source squares do, so the
-    # overlap gets a point every PITCH um and its edges.
-    left, right = max(box.xMin(), strap.xMin()), min(box.xMax(), strap.xMax())
-    bottom, top = max(box.yMin(), strap.yMin()), min(box.yMax(), strap.yMax())
+    # The pad feeds each strap finger over all of their overlap, as the own IR map's source squares do, so
+    # each overlap gets a point every PITCH um and its edges.
     step = int(PITCH * scale)
-    xs = sorted({*range(left, right, step), right})
-    ys = sorted({*range(bottom, top, step), top})
-    points[net.getName()].extend((px / scale, py / scale, inst.getName()) for px in xs for py in ys)
+    for strap in straps:
+        left, right = max(box.xMin(), strap.xMin()), min(box.xMax(), strap.xMax())
+        bottom, top = max(box.yMin(), strap.yMin()), min(box.yMax(), strap.yMax())
+        xs = sorted({*range(left, right, step), right})
+        ys = sorted({*range(bottom, top, step), top})
+        points[net.getName()].extend((px / scale, py / scale, inst.getName()) for px in xs for py in ys)
 
 for name in NETS:
     if not points[name]:

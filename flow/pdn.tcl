@@ -7,13 +7,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The bumps feed M9 straps under their columns, and M8 carries the current sideways between columns of one
 # net, 100 um apart. At 1.6 W/mm2 (2.3 uA/um2 at 0.7 V) and the sign-off sheet resistances, a strap loaded
 # along a span L and fed at both ends drops R * I * L^2 / 8. For the specification's 2.4% (16.8 mV):
-#   M9 12 um straps, fed every 50 um:                     1.8 mV
-#   M8 1.6 um straps every 6.25 um, spanning 100 um:      4.5 mV
+#   M9 straps of seven 2 um fingers, fed every 50 um:    1.6 mV
+#   M8 2.0 um straps every 6.25 um, spanning 100 um:      3.6 mV
 #   M7 0.544 um every 10.88 um, fed by M8 every 6.25 um:  0.1 mV
 #   M6 0.288 um every 10.88 um, fed by M7:                0.5 mV
 #   M5 0.12 um every 10.8 um, fed by M6:                  1.4 mV
 #   M1 and M2 rails, fed by M5:                           0.3 mV
-# With about 2 mV in the via stacks and the spreading at the bumps, the grid drops about 11 mV (1.5%).
+# With about 2 mV in the via stacks and the spreading at the bumps, the grid drops about 10 mV (1.4%).
+# West of the first VSS column at 75 um the ground current runs one way along M8 only, which made VSS the
+# worse rail on the first routed database; the M8 straps are as wide as M9's 2 um limit allows for that.
 # The estimate spreads the load evenly and leaves out the SRAMs, which draw their current through their own
 # M5 straps, so the routed drop analysis with the bumps as sources sets the final pitches. M7 could be
 # sparser for the drop alone, but every SRAM, 16.72 um wide, must lie under both an M7 VDD and an M7 VSS
@@ -26,13 +28,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.152 -pitch 10.88 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.896 -pitch 10.88 -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 2.0
 
 # M9 straps sit under the bump columns, VDD centred under the first at 25 um from the die's west edge and
-# VSS under the next, so that each 16 um pad lands on a strap of its own net. pdngen counts the offset
-# from the core's edge to the strap's centre.
+# VSS under the next, so that each 14 um pad lands on a strap of its own net. M9 may be at most 2 um wide,
+# so a strap is seven 2 um fingers, 1 um apart, and the pad's five fingers lie on the middle five. pdngen
+# counts the offset from the core's edge to the strap's centre.
 set core_left [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-add_pdn_stripe -grid core -layer M9 -width 12.0 -spacing 38.0 -pitch 100.0 -offset [expr {25.0 - $core_left}]
+foreach finger {-3 -2 -1 0 1 2 3} {
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 48.0 -pitch 100.0 -offset [expr {25.0 - $core_left + 3.0 * $finger}]
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

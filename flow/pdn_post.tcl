@@ -1,10 +1,12 @@
 # BUMPS
 # VDD and VSS bumps alternate by column on a 50 um grid that starts 25 um from the die's southwest corner.
-# Each block supply pin lies under its bump, on M9.
+# Each block supply pin lies under its bump, on M9, as the five fingers of the bump's pad.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set pad [expr {16.0 * $dbu}]
+set pad [expr {14.0 * $dbu}]
+set finger [expr {2.0 * $dbu}]
+set finger_pitch [expr {3.0 * $dbu}]
 set m9 [[ord::get_db_tech] findLayer M9]
 
 foreach net_name {VDD VSS} {
@@ -24,8 +26,9 @@ for {set x [expr {25 * $dbu}]} {$x + $pad / 2 <= [$die xMax]} {set x [expr {$x +
     $bump setOrigin [expr {int($x - $pad / 2)}] [expr {int($y - $pad / 2)}]
     $bump setPlacementStatus FIRM
     set pin [odb::dbBPin_create [$block findBTerm $net_name]]
-    odb::dbBox_create $pin $m9 [expr {int($x - $pad / 2)}] [expr {int($y - $pad / 2)}] \
-      [expr {int($x + $pad / 2)}] [expr {int($y + $pad / 2)}]
+    for {set left [expr {int($x - $pad / 2)}]} {$left + $finger <= $x + $pad / 2} {incr left [expr {int($finger_pitch)}]} {
+      odb::dbBox_create $pin $m9 $left [expr {int($y - $pad / 2)}] [expr {$left + int($finger)}] [expr {int($y + $pad / 2)}]
+    }
     $pin setPlacementStatus FIRM
     incr row
   }
