@@ -16,6 +16,8 @@ module lhotse_hme_tb;
   localparam int READBACK_DELAY = 2;
   localparam int FREE_PHASE_FIRST = 40;
   localparam int FREE_PHASE_LAST = 2;
+  localparam int REFERENCE_READ_FIRST = 1;
+  localparam int REFERENCE_READ_LAST = 249;
   localparam logic [7:0] BIST_ADDRESS = 8'h03;
   localparam logic [7:0] READBACK_ADDRESS = 8'h04;
   localparam logic [7:0] PARAMS_ADDRESS = 8'h06;
@@ -155,6 +157,7 @@ module lhotse_hme_tb;
   int trigger_cycle;
   int cur_gap;
   int ref_gap;
+  int ref_quiet_low;
 
   // RESET STATE
   int reset_left;
@@ -451,6 +454,7 @@ module lhotse_hme_tb;
     trigger_cycle = 0;
     cur_gap = 0;
     ref_gap = stall_ref ? draw_gap(random_ref) : 0;
+    ref_quiet_low = 0;
 
     // Reset trigger
     case (mode)
@@ -501,11 +505,35 @@ module lhotse_hme_tb;
       fail($sformatf("m_cfg_valid high in cycle %0d of %0d of a reset with %08h", elapsed, reset_length, m_cfg_data));
   endtask
 
+  // Reference reads of S1 to S3, t = 1 to 249 of each block
+  function automatic bit reference_read(input int when);
+    int t;
+    for (int block = blocks_started - 1; block >= 0; block--) begin
+      t = when - start_cycle[block];
+      if (t > REFERENCE_READ_LAST)
+        return 1'b0;
+      if (t >= REFERENCE_READ_FIRST)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic check_readies();
     if (!frame_open && s_ref_tready)
       fail("s_ref_tready high between frames");
     if (bist_cycle >= 0 && cycle <= bist_cycle + BIST_CYCLES && (s_cur_tready || s_ref_tready))
       fail($sformatf("tready high %0d cycles after the BIST start, during the test", cycle - bist_cycle));
+
+    // Every buffer writes in a cycle with no read, so a buffer that held s_ref_tready low has room in the next one.
+    if (frame_open && !s_ref_tready && ref_next < ref_end && (ref_next - ref_begin) % STRIP_BEATS != 0
+        && !reference_read(cycle - 1)) begin
+      ref_quiet_low++;
+      if (ref_quiet_low > 1)
+        fail($sformatf("s_ref_tready low in two cycles in a row at beat %0d of strip %0d, with no reference read before either",
+                       (ref_next - ref_begin) % STRIP_BEATS, (ref_next - ref_begin) / STRIP_BEATS));
+    end else begin
+      ref_quiet_low = 0;
+    end
   endtask
 
   // A late word is failed when it arrives, so that the message gives its timing, or once the wait has passed.
