@@ -70,18 +70,31 @@ proc leaves_below {net} {
 }
 
 # A chain of buffers between a net and some of its sinks. The cells are made directly in the database, as
-# insert_buffer took a quarter of a second each with the timing graph built.
+# insert_buffer took a quarter of a second each with the timing graph built. The chain runs in equal steps from
+# the driver to the middle of the sinks, since a chain left at a driver some 25 um away gave its registers a
+# clock slew of 215 ps at the typical corner.
 proc add_balance_buffers {count location sinks} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::balance_cell]
   set dbu [$block getDbUnitsPerMicron]
-  set x [expr {round([lindex $location 0] * $dbu)}]
-  set y [expr {round([lindex $location 1] * $dbu)}]
+  set start_x [expr {[lindex $location 0] * $dbu}]
+  set start_y [expr {[lindex $location 1] * $dbu}]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    set sum_x [expr {$sum_x + $sink_x}]
+    set sum_y [expr {$sum_y + $sink_y}]
+  }
+  set end_x [expr {$sum_x / [llength $sinks]}]
+  set end_y [expr {$sum_y / [llength $sinks]}]
   set source [[lindex $sinks 0] getNet]
   for {set i 0} {$i < $count} {incr i} {
     set name balance_[incr ::balance_buffers]
     set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation $x $y
+    set share [expr {($i + 1.0) / $count}]
+    $buffer setLocation [expr {round($start_x + $share * ($end_x - $start_x))}] \
+      [expr {round($start_y + $share * ($end_y - $start_y))}]
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_clk]
     $output setSigType CLOCK

@@ -1,4 +1,23 @@
-# TIMING AFTER GLOBAL ROUTE
+# TIMING ON THE GLOBAL ROUTES
+report_tns
+report_wns
+report_worst_slack -min
+
+# REPAIR ON THE GLOBAL ROUTES
+# Slew and capacitance first, then setup on the worst 5% of the failing ends, as after the tree, then hold.
+# The HB delay cells are freed for hold repair alone.
+global_route -start_incremental
+repair_design_helper
+set ::env(TNS_END_PERCENT) 5
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+check_placement -verbose
+
 report_tns
 report_wns
 report_worst_slack -min
