@@ -71,7 +71,7 @@ proc leaves_below {net} {
 
 # A chain of buffers between a net and some of its sinks. The cells are made directly in the database, as
 # insert_buffer took a quarter of a second each with the timing graph built. The chain runs in equal steps from
-# the driver to the middle of the sinks, since a chain left at a driver some 25 um away gave its registers a
+# the driver to the middle of the sinks, since a chain left at a driver about 100 um away gave its registers a
 # clock slew of 215 ps at the typical corner.
 proc add_balance_buffers {count location sinks} {
   set block [ord::get_db_block]
