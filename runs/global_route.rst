@@ -174,3 +174,53 @@ The misses are spread over every datapath unit, not one path, so closing
 them takes more than a repair pass: the clock balance measured on routed
 parasitics, copies of the high-fanout select registers, and the repair
 after routing, which this pass leaves out.
+
+Repair on the global routes (trial)
+-----------------------------------
+
+The clock-tree database of aa9b5ec was routed globally again with the
+repair that flow/global_route_post.tcl now runs after the route: slew and
+capacitance repair, setup repair on the worst 5% of the failing ends, then
+hold repair with the HB cells freed. The trial ran in a scratch folder
+(8 threads), so its database was not kept.
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 99 slew violations.
+   [INFO RSZ-0038] Inserted 133 buffers in 99 nets.
+   Took 210 seconds: repair_design -verbose
+   [INFO RSZ-0094] Found 3271 endpoints with setup violations.
+   [INFO RSZ-0099] Repairing 163 out of 3271 (5.00%) violating endpoints...
+          0* |  ... | -282.953 |   -17994.0 |  -156444.4 |   3271 | u_full.g_region\[1\].u_...
+       final |  ... |  -71.193 |   -10355.3 |   -40635.9 |   1976 | u_full.u_sad.pair_sum\[...
+   [INFO RSZ-0051] Resized 3147 instances: 185 up, 0 up match, 0 down, 2962 VT
+   Took 683 seconds: repair_timing -setup_margin 0 -hold_margin 20 -repair_tns 5 -setup -verbose
+   [INFO RSZ-0046] Found 1691 endpoints with hold violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner, global routes)
+     - after the route
+     - after slew repair
+     - after setup repair
+   * - setup WNS
+     - -328.4 ps
+     - -283.0 ps
+     - -71.2 ps
+   * - setup TNS over the failing ends
+     - -190.3 ns (report_tns)
+     - -156.4 ns
+     - -40.6 ns
+   * - failing ends
+     - n/r
+     - 3,271
+     - 1,976
+
+The loader's selects no longer lead; the worst ends are now sums inside the
+full-level SAD array. Hold repair then had every end but one
+(``u_full.u_sad.group_sum[0][52]`` at its scan input, 15.2 ps short) repaired
+after about 400 of its iterations, and went on inserting buffers around that
+end without a gain. The trial was stopped after 1,070 iterations and 814
+buffers; the stage now ends hold repair after 500 iterations. Not measured
+in the trial: hold after the repair, and the timing after detailed routing.
