@@ -3,11 +3,34 @@ report_tns
 report_wns
 report_worst_slack -min
 
+# Changes from here on are routed incrementally.
+global_route -start_incremental
+
+# SCAN OUTPUT BUFFERS
+# The chain ends reach scan_out only when the chains are stitched, after the flow has buffered its ports, so
+# each scan_out gets its port buffer here, at the pin.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach port [$block getBTerms] {
+  if {![string match {scan_out*} [$port getName]]} continue
+  set chain_net [$port getNet]
+  set name "scan_port_buffer_[regsub -all {[^0-9]} [$port getName] {}]"
+  set buffer [odb::dbInst_create $block $port_buffer $name]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [expr {[$pin_box xMin] - [$port_buffer getWidth]}] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block ${name}_out]
+  $port disconnect
+  $port connect $port_net
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm Y] connect $port_net
+}
+global_connect
+
 # REPAIR ON THE GLOBAL ROUTES
 # Slew and capacitance first, then setup on the worst 5% of the failing ends, as after the tree, then hold.
 # The HB delay cells are freed for hold repair alone. In a trial, hold repair had all but one end repaired
 # after 400 iterations and then went on adding buffers around that end without a gain, so it stops at 500.
-global_route -start_incremental
 repair_design_helper
 set ::env(TNS_END_PERCENT) 5
 repair_timing_helper -setup
