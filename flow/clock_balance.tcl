@@ -70,15 +70,16 @@ proc leaves_below {net} {
 }
 
 # A chain of buffers between a net and some of its sinks. The cells are made directly in the database, as
-# insert_buffer took a quarter of a second each with the timing graph built. The chain runs in equal steps from
-# the driver to the middle of the sinks, since a chain left at a driver about 100 um away gave its registers a
-# clock slew of 215 ps at the typical corner.
+# insert_buffer took a quarter of a second each with the timing graph built. The last buffer of the chain goes
+# to the middle of the sinks and the others stay at the driver, since a whole chain left at a driver about
+# 100 um away gave its registers a clock slew of 215 ps at the typical corner, and a chain spread out in
+# equal steps put up to 120 ps more wire delay into the stages than the step below allows for.
 proc add_balance_buffers {count location sinks} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::balance_cell]
   set dbu [$block getDbUnitsPerMicron]
-  set start_x [expr {[lindex $location 0] * $dbu}]
-  set start_y [expr {[lindex $location 1] * $dbu}]
+  set x [expr {round([lindex $location 0] * $dbu)}]
+  set y [expr {round([lindex $location 1] * $dbu)}]
   set sum_x 0.0
   set sum_y 0.0
   foreach sink $sinks {
@@ -86,15 +87,15 @@ proc add_balance_buffers {count location sinks} {
     set sum_x [expr {$sum_x + $sink_x}]
     set sum_y [expr {$sum_y + $sink_y}]
   }
-  set end_x [expr {$sum_x / [llength $sinks]}]
-  set end_y [expr {$sum_y / [llength $sinks]}]
   set source [[lindex $sinks 0] getNet]
   for {set i 0} {$i < $count} {incr i} {
     set name balance_[incr ::balance_buffers]
     set buffer [odb::dbInst_create $block $master $name]
-    set share [expr {($i + 1.0) / $count}]
-    $buffer setLocation [expr {round($start_x + $share * ($end_x - $start_x))}] \
-      [expr {round($start_y + $share * ($end_y - $start_y))}]
+    if {$i == $count - 1} {
+      $buffer setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+    } else {
+      $buffer setLocation $x $y
+    }
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_clk]
     $output setSigType CLOCK
@@ -106,6 +107,28 @@ proc add_balance_buffers {count location sinks} {
     $sink disconnect
     $sink connect $source
   }
+}
+
+# Takes out the first buffer of the balancing chain above a leaf net, so that the stage nearest the sinks
+# stays. Returns 0 when the net has no such chain.
+proc remove_balance_stage {net} {
+  set head ""
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match balance_* [[$driver getInst] getName]]} break
+    set head [$driver getInst]
+    set net [[$head findITerm A] getNet]
+  }
+  if {$head eq ""} { return 0 }
+  set output [[$head findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $head} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $head
+  odb::dbNet_destroy $output
+  return 1
 }
 set ::balance_buffers 0
 set dbu [$block getDbUnitsPerMicron]
@@ -142,14 +165,23 @@ foreach inst [$block getInsts] {
 puts "clock balance: $::balance_buffers buffers ahead of clock gates"
 
 # LEAVES
-for {set pass 1} {$pass <= 2} {incr pass} {
+# Early leaves get stages; from the second pass on, a leaf that came out a stage or more late loses some.
+for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -placement
   report_worst_slack -max
   set leaves [clock_leaves]
   set added $::balance_buffers
+  set removed 0
   dict for {net_name mean} $leaves {
-    if {$target - $mean < $::balance_tolerance} continue
     set net [$block findNet $net_name]
+    if {$pass > 1 && $mean - $target >= $step} {
+      set count [expr {int(($mean - $target) / $step + 0.3)}]
+      for {set i 0} {$i < $count && [remove_balance_stage $net]} {incr i} {
+        incr removed
+      }
+      continue
+    }
+    if {$target - $mean < $::balance_tolerance} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     lassign [[$driver getInst] getLocation] x y
@@ -157,7 +189,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     add_balance_buffers $count [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       [dict get $::leaf_pins $net_name]
   }
-  puts "clock balance: pass $pass added [expr {$::balance_buffers - $added}] buffers on leaf nets"
+  puts "clock balance: pass $pass added [expr {$::balance_buffers - $added}] buffers on leaf nets and removed $removed"
 }
 
 global_connect

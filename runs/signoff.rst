@@ -2,12 +2,10 @@ Sign-off on the first routed database
 =====================================
 
 The routed database of 67ef533 (detailed_route.rst) went through the final
-stage (``make final``: fill, extraction, GDS, 20 minutes) and then to
-``signoff run`` by groups, each with its own output folder, so that the
-groups that finished first could be read before the session ended. The
-full run with ``--record`` has not run yet, so runs/signoff.csv is not
-written, and the groups logic, function (gatesim) and drc had not finished
-when these figures were taken.
+stage (``make final``: fill, extraction, GDS, 20 minutes) and then through
+``signoff run signoff/lhotse_hme.toml -j 8 --record`` in full, from a
+checkout of commit 6f908c1 whose build folder held that database. The run
+took 1 h 46 min and wrote runs/signoff.csv.
 
 The first GDS was drawn four times too large. The merge takes the database
 unit of the last GDS that it reads, and the bump cells' GDS was written in
@@ -19,7 +17,14 @@ unit of the last GDS that it reads, and the bump cells' GDS was written in
    fail gds/cells: 931938 cells differ between the GDS and the database
 
 flow/bump.py now writes 0.25 nm units, the GDS was streamed again, and the
-bump cells are named under [[macro]] with their LEF and GDS. Then:
+bump cells are named under [[macro]] with their LEF and GDS.
+
+Full run
+--------
+
+.. code-block:: text
+
+   SIGNOFF FAIL lhotse_hme (not signed off): 21 passed; failed: rtl, clocks; open: size, ir, drc, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -27,33 +32,77 @@ bump cells are named under [[macro]] with their LEF and GDS. Then:
    * - check
      - verdict
      - figure
-   * - placement, grid, macros, power, routing, lvs, parasitics, corners
+   * - lock, design, bench, coverage, mutants, gatesim, equiv, structure, crossings, placement, macros, grid, routing, power, lvs, parasitics, corners, sdc, constrained, exceptions, goals
      - pass
-     - workload power 136.4 mW at TT (cells 79.6, macros 37.6 from Liberty, 19.2 added)
-   * - antenna
-     - N/A
-     - the kit has no antenna rules
+     - coverage 99.9% of lines and branches; mutants 93.3% (all) and 95.0% (control); workload power 136.4 mW at TT; wire length 1.657 m, 0 router violations
+   * - size
+     - open
+     - 172,432 logic cells against 150,000
    * - slack
-     - fail, 41 of 54 items
-     - setup -303.5 ps at SS (2,621 ends); hold -53.1 ps at FF (157 ends)
+     - open, 41 of 54 items
+     - setup -303.5 ps at SS (2,621 of 62,131 ends, 143.5 ns in all), -51.7 ps at TT; hold -53.1 ps at FF (157 ends)
    * - electrical
-     - fail
-     - 267 pins over 320 ps slew at SS, 2 over the capacitance limit
+     - open, 0 of 19 items
+     - 267 pins over 320 ps slew at SS, 2 over the capacitance limit, 16 scan_out ports without a port buffer
    * - ir
-     - fail on VSS
-     - VDD passes; VSS 2.59% (18.1 mV) against 2.4%
+     - open
+     - VSS 2.59% (18.1 mV) against 2.4%; VDD passes
+   * - drc
+     - open
+     - 13 markers of M9.W.5 (M9 wider than 2 um) in 156 of 777 windows; 117,309 markers in rules that stock blocks break too
+   * - clocks
+     - fail
+     - clock-pin slew at TT 214.8 ps against 60 ps on 156 of 30,191 pins
+   * - rtl
+     - fail
+     - 4 outputs, 20,189 next states and 94 macro inputs differ from the RTL
+   * - antenna, levels, frozen, rebuilt, faults, record
+     - N/A
+     - no antenna rules in the kit; one level; no ECO yet
 
 .. code-block:: text
 
    fail setup/func/SS: -0.30353 ns (at least 0), u_full.u_loader.data_select[0][5]$_DFFE_PP_/QN to u_full.g_region[1].u_region.row_data[17][132]$_DFF_P_/D; 2621 of 62131 endpoints miss, by 143.5 ns in all
    fail hold/func/FF: -0.053087 ns (at least 0), u_input.u_strip.g_full[1].u_full_buffer.entry_address[0][5]$_DFFE_PP_/QN to u_input.u_strip.g_full[2].u_full_buffer.entry_address[0][4]$_DFFE_PP_/SI; 157 of 62130 endpoints miss, by 1.263 ns in all
+   fail slew/func/TT: 214.79 ps (at most 60), u_input.u_strip.g_full[2].u_full_buffer.entry_data[0][103]$_DFFE_PP_/CLK; 156 of 30191 pins over
+   fail rule/M9.W.5: 13 of 'Max. width of M9 : 2000nm' at (275.00, 103.08) in lhotse_hme, (225.00, 99.95) in lhotse_hme, (325.00, 99.95) in lhotse_hme and 10 more; stock blocks have none
    fail drop/VSS: 2.5917 % (at most 2.4), 18.1 mV at clkbuf_4_9__f_u_coarse.u_window_gate.gated_clk (13.77, 131.22)
+   fail outputs: 4 of 100 outputs differ from the RTL: m_cfg_valid, m_res_valid, s_cur_tready, s_ref_tready
 
-Setup at SS is 25 ps better than on the global routes (-328.4 ps) and has
-the same worst path. The stand-in power of the placed database (212.8 mW)
-overstated the load: at the workload's 136 mW the grid nearly holds, and
-the VSS miss sits on the west edge, where the nearest VSS bump column is at
-x = 75 um.
+Causes
+------
+
+- **slack.** No repair ran after global routing. The worst ends are the
+  full-level region loads, whose byte-rotation selects fan out from single
+  registers of the loader (global_route.rst). A trial of the repair on the
+  global routes took setup from -283 to -71 ps, and the flow now runs it.
+- **clocks.** Every pin over the limit is a register of the strip write
+  buffers along the south edge. Their balancing chains stood where the
+  leaf's driver was, up to about 100 um away, so the last BUFx4 drove the
+  wire to all the registers. The chains now run out to the middle of their
+  sinks (flow/clock_balance.tcl).
+- **drc.** M9 may be at most 2 um wide. The M9 straps were 12 um and the bump
+  pads 16 um. They are now drawn as 2 um fingers, 1 um apart: seven under
+  each bump column and five in each 14 um pad (flow/pdn.tcl, flow/bump.py).
+- **ir.** West of the first VSS column at x = 75 um the ground current runs
+  one way along M8. The M8 straps are now 2.0 um wide instead of 1.6 um.
+- **electrical.** Slew misses sit behind hold buffers on scan inputs, which
+  the repair after global routing now sees. The scan_out ports reach their
+  chains only when the chains are stitched, after the flow has buffered its
+  ports, so the global-route stage now adds their port buffers.
+- **rtl.** The front end reads register arrays that are written in loops as
+  memories (for example ``u_satd.current_bottom_sum``, 16 words of 12 bits),
+  and memory mapping names their flops by merged 96-bit words (``[0][0]`` to
+  ``[1][95]``). No RTL name matches them, so 6,947 registers stay unmatched,
+  2,958 are undecided, and what they feed differs. The final netlist equals
+  the synthesized one (equiv passes) and the bench passes on both (gatesim).
+  Synthesis has to keep the element names, which needs a new synthesis and a
+  full rebuild.
+- **size.** The cell count is over the locked limit (trial_synthesis.rst).
+
+Every miss stands in signoff/pending with its figure. The fixes above are
+in the flow for the next routed database and have not been measured on a
+routed layout yet.
 
 The project's own checks on the same final netlist and layout:
 
@@ -73,8 +122,13 @@ The project's own checks on the same final netlist and layout:
    * - ``make ir-maps`` (1.25 times 136.4 mW)
      - VDD 2.87% passes; VSS 3.13% fails against 3%
 
-``make handoff`` then wrote the GDS, LEF abstract, Liberty at the slow,
-typical and fast corners (a session each), netlist, SPEF, SDC, bump map, pin
-order and IR report into build/handoff from the same database. Not run on
-it yet: the logic and function groups, drc, and the whole ``make signoff``
-from a clean checkout.
+The 343 ps skew that layout-checks reports is that of the clock-gate clock
+pins against the registers. Over the 30,203 register and macro clock pins
+alone, the arrivals at SS from the final SPEF lie between 481 and 582 ps.
+
+``make handoff`` wrote the GDS, LEF abstract, Liberty at the slow, typical
+and fast corners (a session each), netlist, SPEF, SDC, bump map, pin order
+and IR report into build/handoff from the same database, which is not
+signed off. Not run: ``make signoff`` from a clean checkout in one go; the
+stages were built one at a time over several sessions into the same build
+folder, each rerun when its inputs changed.
