@@ -119,6 +119,26 @@ database of 72f9bc2.
      - -143.5
      - -53.1 (FF)
      - 0
-     - 0 (router); drc not finished
+     - 0 (router); 13 M9 width markers (sign-off drc)
      - 31,214 cells and 13,666 macros, 62.0%
      - detailed_route.rst, signoff.rst
+   * - full sign-off with --record
+     - 6f908c1 on the database of 67ef533
+     - SIGNOFF FAIL (rtl, clocks; open size, ir, drc, slack, electrical)
+     - -303.5 (SS)
+     - -143.5
+     - -53.1 (FF)
+     - 0
+     - 13 (M9.W.5)
+     - 31,214 cells and 13,666 macros, 62.0%
+     - signoff.rst, signoff.csv
+   * - global route with repair, trial
+     - d943caa flow on the tree of aa9b5ec
+     - setup repair done, hold repair stopped
+     - -71.2 (from -283.0 after slew repair)
+     - -40.6 (failing ends)
+     - n/r
+     - 0
+     - n/r
+     - 224,862 cells before repair
+     - global_route.rst
