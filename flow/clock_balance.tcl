@@ -71,9 +71,10 @@ proc leaves_below {net} {
 
 # A chain of buffers between a net and some of its sinks. The cells are made directly in the database, as
 # insert_buffer took a quarter of a second each with the timing graph built. The last buffer of the chain goes
-# to the middle of the sinks and the others stay at the driver, since a whole chain left at a driver about
-# 100 um away gave its registers a clock slew of 215 ps at the typical corner, and a chain spread out in
-# equal steps put up to 120 ps more wire delay into the stages than the step below allows for.
+# to the middle of the sinks' pins and the others stay at the driver, since a whole chain left at a driver
+# about 100 um away gave its registers a clock slew of 215 ps at the typical corner, and a chain spread out in
+# equal steps put up to 120 ps more wire delay into the stages than the step below allows for. Pins, not
+# cell origins: a macro's clock pin lies far from its origin.
 proc add_balance_buffers {count location sinks} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::balance_cell]
@@ -83,7 +84,7 @@ proc add_balance_buffers {count location sinks} {
   set sum_x 0.0
   set sum_y 0.0
   foreach sink $sinks {
-    lassign [[$sink getInst] getLocation] sink_x sink_y
+    lassign [$sink getAvgXY] found sink_x sink_y
     set sum_x [expr {$sum_x + $sink_x}]
     set sum_y [expr {$sum_y + $sink_y}]
   }
