@@ -69,6 +69,15 @@ Full run
    fail drop/VSS: 2.5917 % (at most 2.4), 18.1 mV at clkbuf_4_9__f_u_coarse.u_window_gate.gated_clk (13.77, 131.22)
    fail outputs: 4 of 100 outputs differ from the RTL: m_cfg_valid, m_res_valid, s_cur_tready, s_ref_tready
 
+The pending rows for rtl and clocks were then added with their causes, and
+the whole run was repeated with ``--record`` from a checkout of 3d439dc on the
+same database (1 h 50 min). It gave the same figures and runs/signoff.csv,
+and every miss now stands under its row:
+
+.. code-block:: text
+
+   SIGNOFF OPEN lhotse_hme (not signed off): 21 passed; open: size, rtl, ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Causes
 ------
 
