@@ -70,10 +70,13 @@ detailed_placement
 # The HB delay cells are freed for hold repair alone; the macro inputs need several buffers' worth of delay.
 estimate_parasitics -placement
 repair_timing_helper -setup
-# Hold repair stops after 12,000 iterations. On the tree of ef352e8 it had all but one end repaired after
-# about 11,500 (14 minutes) and then kept moving buffers around that end for another 6,000 without a gain.
+# Hold repair may add buffers for 1.5% of the instances. On the tree of ef352e8 it had all but one end
+# repaired with 2,627 buffers (1.2%) and then kept adding buffers around that end without a gain; bounds on
+# passes and iterations did not stop it. The bound ends the command with an error, which is reported here.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing_helper -hold -max_iterations 12000
+if {[catch {repair_timing_helper -hold -max_buffer_percent 1.5} message]} {
+  puts "cts: hold repair stopped: $message"
+}
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose

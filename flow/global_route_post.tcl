@@ -30,12 +30,15 @@ global_connect
 # REPAIR ON THE GLOBAL ROUTES
 # Slew and capacitance first, then setup on the worst 5% of the failing ends, as after the tree, then hold.
 # The HB delay cells are freed for hold repair alone. In a trial, hold repair had all but one end repaired
-# after 400 iterations and then went on adding buffers around that end without a gain, so it stops at 500.
+# after 400 iterations and then went on adding buffers around that end without a gain, so it may add buffers
+# for 0.5% of the instances; the bound ends the command with an error, which is reported here.
 repair_design_helper
 set ::env(TNS_END_PERCENT) 5
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing_helper -hold -max_iterations 500
+if {[catch {repair_timing_helper -hold -max_buffer_percent 0.5} message]} {
+  puts "global route: hold repair stopped: $message"
+}
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 global_route -end_incremental
