@@ -106,7 +106,37 @@ Causes
   2,958 are undecided, and what they feed differs. The final netlist equals
   the synthesized one (equiv passes) and the bench passes on both (gatesim).
   Synthesis has to keep the element names, which needs a new synthesis and a
-  full rebuild.
+  full rebuild. Two trials were synthesized from the same RTL in a scratch
+  folder, with a hook at the flow's canonicalization step that turns the
+  arrays into flops before the memory passes, and judged by ``signoff run
+  --only rtl`` on their synthesized database:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - hook
+       - cells
+       - rtl check
+     * - none (the routed database)
+       - 182,775
+       - 3 of 6 items; 20,189 next states, 4 outputs and 94 macro inputs differ
+     * - ``proc; opt_clean; memory -nowiden -nordff``
+       - 186,598
+       - 5 of 6 items; 122 next states differ, through ``order_ahead``, whose
+         constant bits the memory passes drop and renumber
+     * - ``proc; opt_clean; memory_collect; memory_map``
+       - 186,793
+       - 5 of 6 items; 31 next states differ
+
+  In the last trial every difference comes through six RTL registers with no
+  partner, bits 1 and 2 of the half-level bounds ``u_half.pending_low``,
+  ``pending_high``, ``active_low`` and ``active_high``. Those bits have no
+  reset and take the same value at every load (the low bound is -30 or
+  2 - 8k, the high bound 30 or 8k - 2), so synthesis keeps them as
+  constants. The hook costs about 4,000 cells, and because the outline is
+  still derived from the synthesized area, the flow has to fix the die and
+  core at the frozen outline before a new synthesis can be used. Neither is
+  in the flow yet.
 - **size.** The cell count is over the locked limit (trial_synthesis.rst).
 
 Every miss stands in signoff/pending with its figure. The fixes above are
