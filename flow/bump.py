@@ -3,11 +3,11 @@ from pathlib import Path
 
 import klayout.db as kdb
 
-# M9 may be at most 2 um wide, so the 14 um pad is drawn as five 2 um fingers, 1 um apart, which line up
-# with the fingers of the M9 strap under each bump column.
+# M9 may be at most 2 um wide, so the 14 um pad is drawn as three 2 um fingers, 4 um apart, which line up
+# with the middle fingers of the M9 strap under each bump column.
 SIZE = 14.0  # um
 FINGER = 2.0
-FINGER_PITCH = 3.0
+FINGER_PITCH = 6.0
 M9 = (90, 0)
 M9_PIN = (90, 251)
 M9_LABEL = (90, 2)

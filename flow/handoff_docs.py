@@ -136,7 +136,7 @@ Every layer that the block uses, M1 to M9, is one obstruction over the whole
 block, so the top routes nothing across it. Signal pins are on M4 at the west
 and east edges. M8 and M9 carry only the block's supply mesh and appear in the
 abstract as obstructions alone. The supply pins VDD and VSS are the bump pads
-on M9, 14 um across and drawn as five 2 um fingers, one port each, lying
+on M9, 14 um across and drawn as three 2 um fingers, one port each, lying
 inside the M9 obstruction. The block draws its supply through these bumps
 alone.
 

@@ -7,7 +7,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The bumps feed M9 straps under their columns, and M8 carries the current sideways between columns of one
 # net, 100 um apart. At 1.6 W/mm2 (2.3 uA/um2 at 0.7 V) and the sign-off sheet resistances, a strap loaded
 # along a span L and fed at both ends drops R * I * L^2 / 8. For the specification's 2.4% (16.8 mV):
-#   M9 straps of seven 2 um fingers, fed every 50 um:    1.6 mV
+#   M9 straps of five 2 um fingers, fed every 50 um:     2.2 mV
 #   M8 2.0 um straps every 6.25 um, spanning 100 um:      3.6 mV
 #   M7 0.544 um every 10.88 um, fed by M8 every 6.25 um:  0.1 mV
 #   M6 0.288 um every 10.88 um, fed by M7:                0.5 mV
@@ -32,11 +32,12 @@ add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offse
 
 # M9 straps sit under the bump columns, VDD centred under the first at 25 um from the die's west edge and
 # VSS under the next, so that each 14 um pad lands on a strap of its own net. M9 may be at most 2 um wide,
-# so a strap is seven 2 um fingers, 1 um apart, and the pad's five fingers lie on the middle five. pdngen
-# counts the offset from the core's edge to the strap's centre.
+# so a strap is five 2 um fingers, 4 um apart, and the pad's three fingers lie on the middle three. pdngen
+# kept only every other finger when they stood 1 or 2 um apart. It counts the offset from the core's edge to
+# the strap's centre.
 set core_left [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-foreach finger {-3 -2 -1 0 1 2 3} {
-  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 48.0 -pitch 100.0 -offset [expr {25.0 - $core_left + 3.0 * $finger}]
+foreach finger {-2 -1 0 1 2} {
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 48.0 -pitch 100.0 -offset [expr {25.0 - $core_left + 6.0 * $finger}]
 }
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -1,12 +1,12 @@
 # BUMPS
 # VDD and VSS bumps alternate by column on a 50 um grid that starts 25 um from the die's southwest corner.
-# Each block supply pin lies under its bump, on M9, as the five fingers of the bump's pad.
+# Each block supply pin lies under its bump, on M9, as the three fingers of the bump's pad.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set pad [expr {14.0 * $dbu}]
 set finger [expr {2.0 * $dbu}]
-set finger_pitch [expr {3.0 * $dbu}]
+set finger_pitch [expr {6.0 * $dbu}]
 set m9 [[ord::get_db_tech] findLayer M9]
 
 foreach net_name {VDD VSS} {

@@ -91,8 +91,12 @@ Causes
   wire to all the registers. The chains now run out to the middle of their
   sinks (flow/clock_balance.tcl).
 - **drc.** M9 may be at most 2 um wide. The M9 straps were 12 um and the bump
-  pads 16 um. They are now drawn as 2 um fingers, 1 um apart: seven under
-  each bump column and five in each 14 um pad (flow/pdn.tcl, flow/bump.py).
+  pads 16 um. They are now drawn as 2 um fingers, 4 um apart: five under
+  each bump column and three in each 14 um pad (flow/pdn.tcl, flow/bump.py).
+  A first try with fingers 1 um apart came out of pdngen with every other
+  finger missing, so the pads' fingers fell between the straps' and touched
+  none of them; the floorplan's own grid check passed, and the IR map of the
+  placed database found the bumps on no strap.
 - **ir.** West of the first VSS column at x = 75 um the ground current runs
   one way along M8. The M8 straps are now 2.0 um wide instead of 1.6 um.
 - **electrical.** Slew misses sit behind hold buffers on scan inputs, which
