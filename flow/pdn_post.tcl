@@ -36,6 +36,26 @@ for {set x [expr {25 * $dbu}]} {$x + $pad / 2 <= [$die xMax]} {set x [expr {$x +
 }
 global_connect
 
+# BUMPS ON STRAPS
+# Each bump's centre must lie on an M9 strap of its own net, or the bump feeds nothing.
+foreach bump [$block getInsts] {
+  if {[[$bump getMaster] getType] ne "COVER_BUMP"} continue
+  set box [$bump getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set net [[lindex [$bump getITerms] 0] getNet]
+  set landed 0
+  foreach wire [$net getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape isVia] || [$shape getTechLayer] ne $m9} continue
+      if {[$shape xMin] <= $x && $x <= [$shape xMax] && [$shape yMin] <= $y && $y <= [$shape yMax]} { set landed 1 }
+    }
+  }
+  if {!$landed} {
+    error "pdn: bump [$bump getName] of [$net getName] is on no M9 strap of its net"
+  }
+}
+
 # SUPPLY CHECK
 # Every supply pin of every instance must be on a net of its own kind, and each grid must reach its pins.
 set loose {}
