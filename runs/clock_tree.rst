@@ -128,3 +128,67 @@ on the same placed database (``make cts``, 8 threads, 62 minutes):
 
 The hold misses at the SRAM write-data inputs are gone; the worst hold end
 is now a scan input between leaves.
+
+Chains out to their sinks, bounded hold repair
+----------------------------------------------
+
+The full sign-off run found 156 register clock pins over the 60 ps slew limit
+at TT (signoff.rst). All of them sat behind balancing chains that stood at
+their leaf's driver, up to about 100 um from the registers. Three versions of
+the chain placement ran as the stage of a new build from an empty build
+folder (placement of 221d996, which has the new supply grid):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain placement
+     - leaf means after balancing
+     - result
+   * - whole chain at the driver (aa9b5ec)
+     - 515 to 559 ps
+     - the slew misses above
+   * - chain spread in equal steps from driver to the cells' origins (d943caa)
+     - 515 to 681 ps
+     - stopped: stages carried up to 120 ps more wire delay than the 25 ps step, and a chain to a macro ended at the macro's far corner
+   * - last buffer at the middle of the sinks' pins, late leaves lose head stages (ef352e8)
+     - 515 to 558 ps
+     - setup repair to -18.2 ps (321 ends); hold repair then ran for over 17,000 iterations
+
+Hold repair repaired all but one end and then kept adding buffers around
+it. Neither ``-max_passes`` nor ``-max_iterations`` stopped it (checked on
+the stage's snapshot); ``-max_buffer_percent`` does, with an error that the
+stage now catches. With a bound of 1.5% of the instances (78cf5d1) the
+stage took 27 minutes instead of 62:
+
+.. code-block:: text
+
+   clock balance: 4013 buffers, leaf means now 515 to 558 ps
+       final |      10 |    2934 |       60 |      2 |    40 |    +0.0% |  -18.208 |    -1029.8 |    -2139.2 |    321 | u_full.u_sad.pair_sum\[49\]\
+       final |       4 |    3132 |            0 |    +0.8% | -14.016 | -41973.621 | u_satd.gen_queue[2].stored[21]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 3132 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+   cts: hold repair stopped: RSZ-0060
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner, placement parasitics)
+     - aa9b5ec
+     - 78cf5d1
+   * - setup WNS
+     - -28.2 ps
+     - -18.2 ps
+   * - setup TNS
+     - -4.7 ns
+     - -2.2 ns
+   * - hold WNS (20 ps repair margin not included)
+     - -17.6 ps
+     - -14.0 ps, 42.0 ns over the ends still short of the margin
+   * - hold buffers
+     - 1,008
+     - 3,132
+
+The clock-pin slew of this tree was not measured; the hold ends left short
+of the margin go to the repair after global routing. This build was then
+started again from the floorplan, because its M9 fingers had come out
+wrong (signoff.rst), so none of its later stages were kept.
