@@ -142,3 +142,13 @@ database of 72f9bc2.
      - n/r
      - 224,862 cells before repair
      - global_route.rst
+   * - clock tree, chains to their sinks, bounded hold repair
+     - 78cf5d1 on the placement of 221d996
+     - clock tree with setup and hold repair
+     - -18.2
+     - -2.2
+     - -14.0
+     - n/r
+     - n/r
+     - +0.8% in hold repair (3,132 buffers)
+     - clock_tree.rst

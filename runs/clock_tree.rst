@@ -147,7 +147,7 @@ folder (placement of 221d996, which has the new supply grid):
    * - whole chain at the driver (aa9b5ec)
      - 515 to 559 ps
      - the slew misses above
-   * - chain spread in equal steps from driver to the cells' origins (d943caa)
+   * - chain spread in equal steps, then only its last buffer moved, to the cells' origins (d943caa, 847693e)
      - 515 to 681 ps
      - stopped: stages carried up to 120 ps more wire delay than the 25 ps step, and a chain to a macro ended at the macro's far corner
    * - last buffer at the middle of the sinks' pins, late leaves lose head stages (ef352e8)
