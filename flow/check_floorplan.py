@@ -6,7 +6,7 @@ from pathlib import Path
 import odb
 
 # PLAN
-UTILIZATION_BAND = 4.0  # percentage points either side of CORE_UTILIZATION
+UTILIZATION_BAND = 4.0  # percentage points either side of PLANNED_UTILIZATION
 SLVT_LIMIT = 25.0  # percent of the logic cells
 SCAN_CHAINS = 16
 WEST_OUTPUTS = {"s_cur_tready", "s_ref_tready"}
@@ -77,7 +77,7 @@ def logic_cells(block):
 
 # ITEMS
 def utilization(floorplan, settings):
-    target = float(settings["CORE_UTILIZATION"])
+    target = float(settings["PLANNED_UTILIZATION"])
     core = area(floorplan, floorplan.getCoreArea())
     used = sum(microns(floorplan, inst.getMaster().getWidth()) * microns(floorplan, inst.getMaster().getHeight())
                for inst in logic_cells(floorplan) + macros(floorplan))

@@ -37,14 +37,19 @@ export SYNTH_ARGS         = -noabc
 # that guards against RAMs synthesized into flops.
 export SYNTH_MEMORY_MAX_BITS = 8192
 
+# Register arrays become flops before the memory passes, so that every flop keeps its RTL name.
+export SYNTH_CANONICALIZE_TCL = flow/synth_arrays.tcl
+
 # The platform assigns DONT_USE_CELLS after this file is read, so only an override holds. DFFHQx4 has no
 # scan twin. ICG stays barred so that no tool adds a clock gate; the instantiated ICGx1 is kept as it is.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
 # FLOORPLAN
-export CORE_UTILIZATION     = 52
-export CORE_ASPECT_RATIO    = 0.5556
-export CORE_MARGIN          = 1
+# The outline is fixed at RTL freeze. It came from the frozen netlist at the planned 52% utilization, a
+# 1.8:1 core and a 1 um margin, and the floorplan checks still hold the design to that utilization.
+export DIE_AREA             = 0 0 363.072 202.612
+export CORE_AREA            = 1 1 362.072 201.612
+PLANNED_UTILIZATION         = 52
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
 export FOOTPRINT_TCL        = flow/pins.tcl

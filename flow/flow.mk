@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 OPENROAD_PYTHON = openroad -no_splash -threads $(NUM_CORES) -python -exit
 
 FLOW_SDC_FILES       := $(wildcard constraints/*.sdc)
-FLOW_SYNTH_FILES     := flow/config.mk flow/design_files.py flow/check_sdc.tcl flow/endpoints.tcl $(FLOW_SDC_FILES)
+FLOW_SYNTH_FILES     := flow/config.mk flow/design_files.py flow/synth_arrays.tcl flow/check_sdc.tcl flow/endpoints.tcl $(FLOW_SDC_FILES)
 FLOW_FLOORPLAN_FILES := flow/config.mk flow/pins.tcl flow/macros.tcl flow/macros_check.tcl flow/floorplan_post.tcl \
                         flow/endpoints.tcl flow/scan_replace.tcl flow/pdn.tcl flow/pdn_post.tcl $(FLOW_SDC_FILES)
 FLOW_GLOBAL_FILES    := flow/config.mk $(FLOW_SDC_FILES)
@@ -135,7 +135,7 @@ final gds: $(FLOW_STAMPS)/final.done
 
 # CHECKS
 $(FLOW_DIR)/settings.txt: flow/config.mk
-	$(ORFS) print-CORE_UTILIZATION print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER > $@
+	$(ORFS) print-PLANNED_UTILIZATION print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER > $@
 
 check-floorplan: $(FLOW_STAMPS)/global_place.done $(FLOW_DIR)/settings.txt
 	$(OPENROAD_PYTHON) flow/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.odb \

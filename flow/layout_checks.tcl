@@ -75,7 +75,7 @@ if {$step eq "cells"} {
   set used_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   item INFO utilization [format "%.1f%% (standard cells %.0f um2 and macros %.0f um2 over a core of %.0f um2),\
     %.1f%% at the start; taps add %.1f points" $used_pct $cell_area $macro_area $core_area \
-    [view CORE_UTILIZATION] [expr {100.0 * $tap_area / $core_area}]]
+    [view PLANNED_UTILIZATION] [expr {100.0 * $tap_area / $core_area}]]
 } elseif {$step in {slow fast}} {
   set libs [expr {$step eq "slow" ? [view WC_NLDM_LIB_FILES] : [view BC_NLDM_LIB_FILES]}]
   foreach lib [concat $libs [view ADDITIONAL_LIBS]] { read_liberty $lib }
