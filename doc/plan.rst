@@ -564,13 +564,27 @@ register leaf nearest it, and the balancing brings it to the registers'
 arrival, so that it is clocked with the registers that talk to it. Hold repair may use the HB delay cells;
 nothing else does.
 
+Repair and ECO
+~~~~~~~~~~~~~~
+
+Setup is repaired on the worst 5% of the failing ends after the tree and
+again on the global routes, where slew, capacitance and hold are repaired as
+well. After detailed routing, the ECO stage extracts the layout and repairs
+setup on every failing end by threshold-voltage swaps alone. The R, L and SL
+flavours of a cell have the same pins, so no net is routed again, and the
+stage fails if any instance changed more than its flavour. Hold misses left
+after routing have no ECO of their own.
+
 Floorplan
 ---------
 
 The core is a 1.8:1 rectangle, long axis west to east, at 52% starting
 utilization: core area = (standard-cell area + 13,666 um2 of macros) / 0.52.
 With the synthesized standard-cell area of about 24,000 um2 this gives a core
-of 361.044 by 200.34 um (72,333 um2). The outline is fixed at RTL freeze:
+of 361.044 by 200.34 um (72,333 um2). The outline is fixed at RTL freeze, and
+the flow now sets the die and core directly (``DIE_AREA`` and ``CORE_AREA``),
+so that a change in synthesis no longer moves them. The floorplan checks still
+hold the placed design to within 4 points of the planned 52%:
 
 .. list-table::
    :header-rows: 1

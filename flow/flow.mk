@@ -27,11 +27,12 @@ FLOW_FLOORPLAN_FILES := flow/config.mk flow/pins.tcl flow/macros.tcl flow/macros
 FLOW_GLOBAL_FILES    := flow/config.mk $(FLOW_SDC_FILES)
 FLOW_PLACE_FILES     := flow/config.mk flow/place_repair.tcl flow/place_check.tcl $(FLOW_SDC_FILES)
 FLOW_CTS_FILES       := flow/cts.mk flow/cts_pre.tcl flow/scan_stitch.tcl flow/cts_post.tcl flow/clock_balance.tcl $(FLOW_SDC_FILES)
-FLOW_ROUTE_FILES     := flow/route.mk flow/global_route_post.tcl $(FLOW_SDC_FILES)
+FLOW_ROUTE_FILES     := flow/route.mk flow/global_route_pre.tcl flow/global_route_post.tcl $(FLOW_SDC_FILES)
 FLOW_DETAIL_FILES    := flow/detail_route.mk flow/detail_route_pre.tcl
+FLOW_ECO_FILES       := flow/eco.tcl
 FLOW_FINAL_FILES     := flow/route.mk flow/detail_route.mk flow/final_pre.tcl $(FLOW_SDC_FILES)
 
-.PHONY: synth floorplan place cts global-route route final gds ci-flow check-floorplan check-floorplan-fails check-flow-fails flow-inputs
+.PHONY: synth floorplan place cts global-route route eco final gds ci-flow check-floorplan check-floorplan-fails check-flow-fails flow-inputs
 
 # Each stage runs again when the hash of its inputs changes. The hash files are rewritten only then.
 flow-inputs:
@@ -122,12 +123,25 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash
 
 route: $(FLOW_STAMPS)/route.done
 
+# ECO ON THE ROUTED DATABASE
+# Setup repair on the extracted layout by threshold-voltage swaps, which keep every wire. The final stage
+# takes its database.
+$(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/route.done flow-inputs
+	@flow/hash_inputs.sh $@ $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_FILES)
+
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+eco: $(FLOW_STAMPS)/eco.done
+
 # FINAL DATABASE AND GDS
-$(FLOW_STAMPS)/final.hash: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/bump.done flow-inputs
-	@flow/hash_inputs.sh $@ $(FLOW_RESULTS)/5_route.odb $(FLOW_FINAL_FILES) $(FLOW_DIR)/bump/hme_bump.gds
+$(FLOW_STAMPS)/final.hash: $(FLOW_STAMPS)/eco.done $(FLOW_STAMPS)/bump.done flow-inputs
+	@flow/hash_inputs.sh $@ $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_FINAL_FILES) $(FLOW_DIR)/bump/hme_bump.gds
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash
-	$(ORFS) do-finish
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 	$(ORFS) do-gds
 	touch $@
 

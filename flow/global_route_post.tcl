@@ -6,27 +6,6 @@ report_worst_slack -min
 # Changes from here on are routed incrementally.
 global_route -start_incremental
 
-# SCAN OUTPUT BUFFERS
-# The chain ends reach scan_out only when the chains are stitched, after the flow has buffered its ports, so
-# each scan_out gets its port buffer here, at the pin.
-set block [ord::get_db_block]
-set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-foreach port [$block getBTerms] {
-  if {![string match {scan_out*} [$port getName]]} continue
-  set chain_net [$port getNet]
-  set name "scan_port_buffer_[regsub -all {[^0-9]} [$port getName] {}]"
-  set buffer [odb::dbInst_create $block $port_buffer $name]
-  set pin_box [[lindex [$port getBPins] 0] getBBox]
-  $buffer setLocation [expr {[$pin_box xMin] - [$port_buffer getWidth]}] [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
-  set port_net [odb::dbNet_create $block ${name}_out]
-  $port disconnect
-  $port connect $port_net
-  [$buffer findITerm A] connect $chain_net
-  [$buffer findITerm Y] connect $port_net
-}
-global_connect
-
 # REPAIR ON THE GLOBAL ROUTES
 # Slew and capacitance first, then setup on the worst 5% of the failing ends, as after the tree, then hold.
 # The HB delay cells are freed for hold repair alone. In a trial, hold repair had all but one end repaired
@@ -48,7 +27,11 @@ check_placement -verbose
 report_tns
 report_wns
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# report_check_types stops with "invalid command name capacitance" once it has listed a capacitance
+# violator, so the error is caught and printed.
+if {[catch {report_check_types -max_slew -max_capacitance -max_fanout -violators} message]} {
+  puts "global route: report_check_types stopped: $message"
+}
 
 # CONGESTION MAP
 # The routing heat map, one row per tile, for the record in runs/. A failure here must not lose the route.

@@ -1,0 +1,98 @@
+ECO on the routed database
+==========================
+
+The routed database of the 67ef533 flow (the one judged in signoff.rst) was
+the input for every trial below, with 8 threads. ``flow/eco.tcl`` extracts
+the layout with the platform's RCX rules and reads the SPEF for each corner
+on its own. On that database its figures equal the sign-off run's exactly:
+
+.. code-block:: text
+
+   wns max -303.53
+   worst slack max -303.53
+   worst slack min -53.09
+
+Sizing, buffering and rerouting
+-------------------------------
+
+The first trial repaired slew, setup (worst 5% of the failing ends) and hold
+(HB cells, at most 0.3% of the instances) as the global-route stage does,
+then destroyed the wires of every net on a changed instance or pin and
+routed them again.
+
+.. code-block:: text
+
+   final |  0 | 2554 |  0 | 19 | 122 | +0.0% |  -90.158 | -6651.6 | -39944.6 | 1759 | (setup repair)
+   [INFO RSZ-0051] Resized 2554 instances: 242 up, 0 up match, 0 down, 2312 VT
+   [INFO RSZ-0032] Inserted 704 hold buffers.
+   eco: 14125 nets touched, 13064 of them lose their wires
+       Completing 30% with 2005044 violations.
+
+The detailed router took 10 minutes for pin access and then, 30% into its
+first pass over the die, reported two million violations, where the full
+routing had had 10,260 at the same point. At 50%, after 35 minutes and at
+36.6 GB, the run was stopped. The cause was not found. The repair's own
+slack (-90.2 ps) rests on wire-load estimates for every net it changed, so
+it was not a measured figure either.
+
+Threshold-voltage swaps alone
+-----------------------------
+
+Of the 2,554 resized instances, 2,312 had only changed flavour (R, L or SL).
+The kit draws the three flavours of a cell with the same pins, so such a
+swap needs no new wire. The stage now runs setup repair with the VT swap
+move alone, on every failing end, and fails if any instance changed more
+than its flavour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - moves
+     - setup WNS
+     - setup TNS
+     - failing ends
+     - result
+   * - before
+     -
+     - -303.5 ps
+     - -143.5 ns
+     - 2,621
+     -
+   * - VT swap
+     - 4,232 VT, 52 sized up, 31 pin swaps
+     - -95.1 ps
+     - -3.66 ns
+     - 264
+     - the stage failed: 48 instances changed more than their flavour
+   * - VT swap, no pin swap or last gasp
+     - 4,208 VT
+     - -95.1 ps
+     - -5.98 ns
+     - 344
+     - the stage failed: 4 HB4xp67 hold buffers changed
+   * - VT swap, hold buffers kept
+     - 3,876 VT
+     - -95.2 ps
+     - -7.06 ns
+     - 387
+     - the check passed; the closing report stopped the script
+
+The second trial shows why the check is there: the last phase of the repair
+also sized cells up and swapped input pins, which moves nets between routed
+pins. The third shows a second case: the resizer takes the HB sizes, whose
+pins differ, for flavours of one another. The hold buffers are now held
+with set_dont_touch.
+
+In the fourth trial report_check_types listed the capacitance violators and
+then stopped the script with "invalid command name capacitance", before the
+database was written. The report is now caught, in this stage and after
+global routing. Hold stayed at -53.09 ps, since no swap touches it.
+
+The worst end in every trial is a full-level region register fed from an F
+bank (``u_full.g_region[1].u_region.row_data[17][132]``, -95.1 ps), the
+one-cycle read path that the plan names as a risk. No flavour swap can mend
+it.
+
+Not done: hold has no ECO, since every hold buffer needs new wires, and the
+swaps were not judged by a sign-off run.
