@@ -152,3 +152,33 @@ database of 72f9bc2.
      - n/r
      - +0.8% in hold repair (3,132 buffers)
      - clock_tree.rst
+   * - build from an empty folder, to the clock tree
+     - 0dd4d21 (arrays mapped in synthesis, frozen die and core)
+     - clock tree with setup and hold repair
+     - -5.4 after placement, -20.1 after the tree
+     - -0.031, -1.9
+     - -32.3 (3,193 hold buffers, stopped at the bound)
+     - n/r
+     - n/r
+     - 186,793 cells synthesized (37,840 um2); 55.8% placed
+     - README (Open)
+   * - global route of that build
+     - 0dd4d21
+     - stopped in repair with EST-0104
+     - -410.0 before repair
+     - -105.7
+     - -120.9
+     - 0
+     - n/r
+     - n/r
+     - eco.rst (cause and fix)
+   * - ECO trials on the routed database of 67ef533
+     - 4519ea0
+     - threshold-voltage swaps
+     - -95.2 (from -303.5)
+     - -7.06 (from -143.5)
+     - -53.1 (unchanged)
+     - 0
+     - n/r
+     - 3,876 swaps
+     - eco.rst

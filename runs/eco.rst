@@ -96,3 +96,22 @@ it.
 
 Not done: hold has no ECO, since every hold buffer needs new wires, and the
 swaps were not judged by a sign-off run.
+
+Global route of the 0dd4d21 build
+---------------------------------
+
+The same build that these trials were meant for stopped in its global-route
+stage. The scan_out port buffers had been added there by odb, after the
+global routes and ahead of the repair, and the repair stopped at once:
+
+.. code-block:: text
+
+   tns max -105692.30
+   wns max -410.03
+   worst slack min -120.87
+   repair_design -verbose
+   [ERROR EST-0104] inconsistent parasitics state
+
+The buffers are now inserted with insert_buffer in a hook ahead of global
+routing, followed by detailed placement, and the stage was started again.
+
