@@ -224,3 +224,50 @@ after about 400 of its iterations, and went on inserting buffers around that
 end without a gain. The trial was stopped after 1,070 iterations and 814
 buffers; the stage now ends hold repair after 500 iterations. Not measured
 in the trial: hold after the repair, and the timing after detailed routing.
+
+Global route with repair, build of 0dd4d21
+------------------------------------------
+
+The build from an empty folder (flow of 4519ea0 for this stage, with the
+scan_out buffers inserted ahead of routing) ran the stage in 66 minutes on 8
+threads. Global routing needed 13 extra iterations and left no overflow (M2
+48.9%, M3 39.9%, M4 38.4%). The congestion map was again not written
+(GUI-0072).
+
+.. code-block:: text
+
+   tns max -124070.82   wns max -394.33   worst slack min -154.00   (before repair)
+   [INFO RSZ-0038] Inserted 169 buffers in 135 nets.
+   [INFO RSZ-0051] Resized 3222 instances: 198 up, 0 up match, 0 down, 3024 VT
+   final |  7 | 1090 |  0 | +0.5% | -65.207 | -16707.127 | u_input.u_strip.g_full[2].u_full_buffer.write_data[80]$_DFFE_PP_/SI
+   [ERROR RSZ-0060] Max buffer count reached.
+   tns max -13246.39    wns max -49.35    worst slack min -64.46     (after repair)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner, hold at the fast)
+     - before repair
+     - after repair
+   * - setup WNS
+     - -394.3 ps
+     - -49.4 ps
+   * - setup TNS
+     - -124.1 ns
+     - -13.2 ns
+   * - failing setup ends
+     - 2,254
+     - 938 (after setup repair)
+   * - hold WNS
+     - -154.0 ps
+     - -64.5 ps
+   * - slew violations
+     - 135
+     - 10
+
+Hold repair spent its 1,090 buffers (0.5% of the instances) without moving
+the worst end, a scan input of the strip write buffer of bank 2. Nine of the
+ten slew violations left are clock pins of that same buffer's registers (up
+to 617.6 ps at SS), which hang on tree buffers up to 114 um away (README,
+Open). The late clock at those registers is what the hold misses there
+come from, so they are to be mended in the tree, not by more hold buffers.
