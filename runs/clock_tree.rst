@@ -192,3 +192,57 @@ The clock-pin slew of this tree was not measured; the hold ends left short
 of the margin go to the repair after global routing. This build was then
 started again from the floorplan, because its M9 fingers had come out
 wrong (signoff.rst), so none of its later stages were kept.
+
+Clock-pin slew
+--------------
+
+Sign-off judged 156 register clock pins over its 60 ps limit at TT on the
+routed database of 67ef533. On the clock-tree database of the 0dd4d21 build
+(chains placed at their sinks), a probe with the TT libraries and placement
+estimates still counts 63 of 30,200 clock pins over 60 ps, worst 129.9 ps at
+``u_half.u_sad0.group_sum[2][4]``. All 63 hang on eight tree buffers whose
+farthest loads are 53 to 114 um away. Two causes showed up in their nets:
+
+- The tree builder clusters the registers of one clock by the buffers' load
+  alone. One leaf of the ``u_half.u_sad0`` gated clock holds registers at
+  x = 117 um and at x = 254 um.
+- Tree buffers of the strip write buffers' gated clocks stand in the channel
+  between the F banks (x = 202.2 um), where legalization left them, while
+  their registers sit 26 to 100 um east.
+
+Two changes were tried on copies of the placed database; neither is in the
+flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - leaves
+     - leaf mean arrivals after balancing
+     - balancing buffers
+     - setup / hold after repair (slow / fast)
+     - clock pins over 60 ps (TT, estimate)
+   * - flow as built
+     - 3,886
+     - 522 to 560 ps
+     - 4,223
+     - -20.1 / -32.3 ps
+     - 63, worst 129.9 ps
+   * - cluster size 20, diameter 30 um
+     - 1,880
+     - 509 to 550 ps
+     - 2,216
+     - -46.2 / -22.9 ps
+     - 152, worst 128.7 ps
+   * - every tree buffer to its loads' median
+     - 3,886
+     - 720 to 770 ps
+     - 5,862
+     - stopped before repair (-376.4 ps)
+     - not measured
+
+The cluster limits left the eight far buffers as they were and gave larger
+leaves, so more pins came out over the limit. Moving every level of the tree
+stretched the wires between levels and added about 200 ps of insertion
+delay. A third trial moves only the buffers that drive registers (515 of
+them); it was still repairing when this record was written.
