@@ -240,9 +240,22 @@ flow.
      - 5,862
      - stopped before repair (-376.4 ps)
      - not measured
+   * - buffers that drive registers to their loads' median
+     - 3,886
+     - 522 to 563 ps
+     - 4,175
+     - -21.6 / -33.7 ps (3,193 hold buffers)
+     - 5, worst 78.4 ps
 
 The cluster limits left the eight far buffers as they were and gave larger
 leaves, so more pins came out over the limit. Moving every level of the tree
 stretched the wires between levels and added about 200 ps of insertion
-delay. A third trial moves only the buffers that drive registers (515 of
-them); it was still repairing when this record was written.
+delay. The third trial moves only the 515 tree buffers that drive registers
+to the median of their loads' pins, just after the tree is built and before
+the macros join and the leaves are balanced, followed by detailed placement.
+It keeps setup and hold within 2 ps of the flow as built and leaves 5 pins
+over the limit, all on three leaves whose registers themselves lie 78 to
+90 um apart. It is to go into the clock-tree stage together with a limit on
+those leaves, in the next build; this build keeps its tree so that it can
+be routed and judged as it is. Not measured for any trial: slew at SS and
+after routing.
