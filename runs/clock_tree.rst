@@ -210,7 +210,7 @@ farthest loads are 53 to 114 um away. Two causes showed up in their nets:
   between the F banks (x = 202.2 um), where legalization left them, while
   their registers sit 26 to 100 um east.
 
-Two changes were tried on copies of the placed database; neither is in the
+Three changes were tried on copies of the placed database; none is in the
 flow.
 
 .. list-table::
