@@ -128,3 +128,46 @@ The first pass's 73,311 markers were mostly end-of-line keep-out and
 recheck markers on M2 to M4, and the router cleared them in the passes that
 rip up everything. Wire length fell from 2.03 m in the global route to
 1.66 m.
+
+Build from an empty folder
+--------------------------
+
+The global route of the build from an empty folder (synthesis of 0dd4d21,
+routing stages of 4519ea0; global_route.rst) routed clean on the same 12
+threads in 2 hours 18 minutes, with a peak of 33.6 GB. The run was started
+by ``make signoff`` at 30dcc18 on that build folder, after an earlier
+``make final`` had been ended with the session in the third pass. Every
+pass repeated the earlier run's counts exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+     - time
+   * - 0
+     - 71,343
+     - 46 min
+   * - 1
+     - 8,266
+     - 38 min
+   * - 2
+     - 7,135
+     - 28 min
+   * - 3
+     - 153
+     - 13 min
+   * - 4
+     - 3
+     - 2 min
+   * - 5
+     - 0
+     - 7 s
+
+.. code-block:: text
+
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 1633904 um.
+   Total number of vias = 2176553.
+   [INFO ANT-0002] Found 0 net violations.
+   Elapsed time: 2:17:43[h:]min:sec. CPU time: user 90161.19 sys 990.53 (1103%). Peak memory: 33567496KB.
