@@ -115,3 +115,48 @@ global routes and ahead of the repair, and the repair stopped at once:
 The buffers are now inserted with insert_buffer in a hook ahead of global
 routing, followed by detailed placement, and the stage was started again.
 
+
+ECO stage of the build from an empty folder
+-------------------------------------------
+
+The eco stage then ran on the routed database of that build (detailed
+route of the build from an empty folder, detailed_route.rst), in the same
+``make signoff`` run, with 8 threads, in 9 minutes. Setup repair by flavour
+swaps alone took the worst end from -60.3 to -30.6 ps and left 15 failing
+ends of 633, and the check on changed instances passed:
+
+.. code-block:: text
+
+   tns max -9957.58
+   wns max -60.33
+   worst slack min -31.80
+       final |  0 | 690 |  0 |  0 |  0 | +0.0% | -30.646 | -22.3 | -197.4 | 15 | u_full.g_region\[1\].u_region.row_data\[17\]\[127\]$_DFF_P_/D
+   [INFO RSZ-0051] Resized 690 instances: 0 up, 0 up match, 0 down, 690 VT
+   tns max -197.41
+   wns max -30.65
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed
+     - after the swaps
+   * - setup WNS
+     - -60.3 ps
+     - -30.6 ps
+   * - setup TNS
+     - -9.96 ns
+     - -0.197 ns
+   * - failing setup ends
+     - 633
+     - 15
+   * - hold WNS
+     - -31.8 ps
+     - -31.8 ps
+
+The worst end is again a full-level region register behind an F bank. The
+stage's slew report still lists 158 pins over 320 ps. The worst are clock
+pins of ``u_input.u_strip.g_full[2].u_full_buffer.write_data`` at 515 ps,
+the wide leaves that the clock-tree record describes, and the rest are data
+pins up to 385 ps. These figures come from the stage's own extraction, and
+the sign-off run's figures are in signoff.rst.
