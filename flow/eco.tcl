@@ -57,6 +57,12 @@ if {[llength $changed] || [dict size $after] != [dict size $before]} {
   error "eco: [llength $changed] instances changed more than their threshold voltage: $listed"
 }
 
+# SUPPLY PINS
+# The hold buffers reach this stage without supply connections. The mark is saved with the database and
+# global_connect passes over marked instances, so left in place it kept all 7,113 of them off VDD and VSS.
+unset_dont_touch [get_cells $hold_buffers]
+global_connect
+
 # TIMING AFTER THE ECO
 # The wires are unchanged, so the extracted parasitics still hold.
 report_tns
