@@ -57,14 +57,8 @@ if {[llength $changed] || [dict size $after] != [dict size $before]} {
   error "eco: [llength $changed] instances changed more than their threshold voltage: $listed"
 }
 
-# SUPPLY PINS
-# The hold buffers reach this stage without supply connections. The mark is saved with the database and
-# global_connect passes over marked instances, so left in place it kept all 7,113 of them off VDD and VSS.
-unset_dont_touch [get_cells $hold_buffers]
-global_connect
-
 # TIMING AFTER THE ECO
-# The wires are unchanged, so the extracted parasitics still hold.
+# The copy written below keeps every wire, so the extracted parasitics hold for it.
 report_tns
 report_wns
 report_worst_slack -max
@@ -74,4 +68,23 @@ report_worst_slack -min
 if {[catch {report_check_types -max_slew -max_capacitance -violators} message]} {
   puts "eco: report_check_types stopped: $message"
 }
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# ROUTED COPY
+# global_route -end_incremental drops the detailed wires of every net on a swapped instance, which left
+# 2,057 nets open in the GDS. The swaps are therefore made again by odb on the routed database read afresh,
+# which keeps every wire, and that copy is written. It also carries none of the dont_touch marks, which
+# global_connect in the final stage would honour by leaving the hold buffers off the supply.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(RESULTS_DIR)/5_route.odb
+set routed_block [[$routed getChip] getBlock]
+set swaps 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set copy [$routed_block findInst [$inst getName]]
+  if {[[$copy getMaster] getName] ne $master} {
+    $copy swapMaster [$routed findMaster $master]
+    incr swaps
+  }
+}
+puts "eco: $swaps threshold-voltage swaps made on the routed database"
+odb::write_db $routed $::env(RESULTS_DIR)/5_4_eco.odb
