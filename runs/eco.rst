@@ -160,3 +160,33 @@ pins of ``u_input.u_strip.g_full[2].u_full_buffer.write_data`` at 515 ps,
 the wide leaves that the clock-tree record describes, and the rest are data
 pins up to 385 ps. These figures come from the stage's own extraction, and
 the sign-off run's figures are in signoff.rst.
+
+Two faults of the stage, found by sign-off
+------------------------------------------
+
+The first sign-off run on that database failed grid, lvs and drc:
+
+.. code-block:: text
+
+   fail pins: 14226 supply pins are on no net of their kind (global_connect ties cells that were added late): hold38981/VDD, hold38981/VSS, ...
+   fail opens: 2057 of 209410 nets open: net42941 (u_input.u_current.beat_data[76]$_DFF_P_/SI on V1 at 2.889 164.817 um does not reach _171476_/A), ...
+   fail rule/V1.M2.EN.2: 48078 of 'enclosure of V1 by M2 on one side : 5nm' at (181.09, 33.80) in lhotse_hme, ...
+
+- **Supply pins.** The 7,113 hold buffers reach the stage without supply
+  connections, and the final stage's global_connect ties them. The stage
+  had marked them dont_touch, the mark was saved with the database, and
+  global_connect passed over every marked instance. A probe on the final
+  database found 7,113 unconnected instances, all marked, and none after
+  the marks were cleared and global_connect ran again.
+- **Opens.** ``global_route -end_incremental`` had dropped the detailed
+  wires of every net on a swapped instance. In the routed database net
+  ``_001771_`` has 162 wire shapes and in the ECO's database none, although
+  none of its own cells changed. The drc markers come from the same
+  unwired pins.
+
+The stage now makes the swaps a second time, by odb, on the routed
+database read afresh into a second database in the same session, and
+writes that copy. A probe swapped one NAND2x1 there and found the 162
+shapes of its net in place after writing and reading the copy back. The
+copy carries no dont_touch mark. The sign-off run that follows is in
+signoff.rst.
