@@ -1,3 +1,82 @@
+# TREE BUFFERS AT THEIR LOADS
+# Legalization pushes the tree builder's buffers out of the macros, up to 110 um from the registers that
+# they drive, so every buffer of the tree that drives registers moves to the median of its loads, before
+# the macros join and the leaves are balanced.
+# The builder also caps a cluster by load alone, and a few leaves of gated clocks hold registers up to
+# 138 um apart, whose far ends miss the clock slew limit. Such a leaf is halved across its longer side
+# until no group spans more than 50 um, and each further group gets a copy of the leaf's buffer on the
+# same input net, so the tree keeps its depth.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set span_limit [expr {50 * $dbu}]
+set moved 0
+set copies 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set loads {}
+  set registers 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr registers }
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {!$registers} continue
+
+  # halve wide groups
+  set pending [list $loads]
+  set groups {}
+  while {[llength $pending]} {
+    set group [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set by_x [lsort -integer -index 1 $group]
+    set by_y [lsort -integer -index 2 $group]
+    set x_span [expr {[lindex $by_x end 1] - [lindex $by_x 0 1]}]
+    set y_span [expr {[lindex $by_y end 2] - [lindex $by_y 0 2]}]
+    if {[llength $group] < 2 || max($x_span, $y_span) <= $span_limit} {
+      lappend groups $group
+      continue
+    }
+    set sorted [expr {$x_span >= $y_span ? $by_x : $by_y}]
+    set half [expr {[llength $sorted] / 2}]
+    lappend pending [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+  }
+
+  # one buffer per group, each at its group's median
+  set master [$inst getMaster]
+  set input_net [[$inst findITerm A] getNet]
+  set index 0
+  foreach group $groups {
+    set buffer $inst
+    if {$index} {
+      set name [$inst getName]_part$index
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_clk]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $input_net
+      [$buffer findITerm Y] connect $net
+      foreach load $group {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $net
+      }
+      incr copies
+    }
+    set middle [expr {[llength $group] / 2}]
+    set x [expr {[lindex [lsort -integer -index 1 $group] $middle 1] - [$master getWidth] / 2}]
+    set y [expr {[lindex [lsort -integer -index 2 $group] $middle 2] - [$master getHeight] / 2}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  incr moved
+}
+detailed_placement
+puts "cts: $moved tree buffers moved to their loads, $copies copies for wide leaves"
+
 # MACRO CLOCK PINS
 # Each macro gets a clock buffer of its own at its clock pin, fed from the net that feeds the nearest leaf
 # buffer of the ungated tree. The balancing below then brings it to the registers' arrival. Joined to a

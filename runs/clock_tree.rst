@@ -255,7 +255,48 @@ to the median of their loads' pins, just after the tree is built and before
 the macros join and the leaves are balanced, followed by detailed placement.
 It keeps setup and hold within 2 ps of the flow as built and leaves 5 pins
 over the limit, all on three leaves whose registers themselves lie 78 to
-90 um apart. It is to go into the clock-tree stage together with a limit on
-those leaves, in the next build; this build keeps its tree so that it can
-be routed and judged as it is. Not measured for any trial: slew at SS and
-after routing.
+90 um apart. The clock-tree stage now does the same for every tree buffer that drives
+registers, the leaf buffers included, and splits the leaves that stay wide
+(flow/cts_post.tcl). A leaf whose loads spread over more than 50 um along
+either axis is halved across its longer side until no group does, and each
+further group gets a copy of the leaf's buffer on the same input net, so
+the tree keeps its depth and the balancing sees the copies as leaves of
+their own. The routed database judged in signoff.rst keeps the tree as it
+was built, without this change.
+
+The change was run as the flow's own clock-tree stage (``make global-route``
+on the placed database of the build from an empty folder, 8 threads,
+47 minutes) and probed the same way:
+
+.. code-block:: text
+
+   cts: 3874 tree buffers moved to their loads, 23 copies for wide leaves
+   clock balance: 3902 leaves, mean arrival 324 to 553 ps, target 534 ps
+   clock balance: 4187 buffers, leaf means now 522 to 562 ps
+   [INFO RSZ-0032] Inserted 3193 hold buffers.
+   wns max -25.79
+   worst slack min -33.72
+   probe: 30200 register clock pins, 0 over 60 ps, worst 43.247204 at u_cur_bank0.u_macro/clk
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock-tree stage
+     - setup (slow)
+     - setup TNS
+     - hold (fast)
+     - clock pins over 60 ps (TT, estimate)
+   * - as built (routed and judged)
+     - -20.1 ps
+     - -1.9 ns
+     - -32.3 ps
+     - 63, worst 129.9 ps
+   * - buffers at their loads, wide leaves split
+     - -25.8 ps
+     - -3.3 ns
+     - -33.7 ps
+     - 0, worst 43.2 ps
+
+Setup after the tree is 5.7 ps worse, within what the global-route repair
+recovered on the build as routed. Not measured yet: slew at SS and after
+routing, which the next routed database will show.

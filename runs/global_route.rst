@@ -271,3 +271,45 @@ ten slew violations left are clock pins of that same buffer's registers (up
 to 617.6 ps at SS), which hang on tree buffers up to 114 um away (README,
 Open). The late clock at those registers is what the hold misses there
 come from, so they are to be mended in the tree, not by more hold buffers.
+
+Global route on the new clock tree
+----------------------------------
+
+The clock-tree stage with the tree buffers at their loads and the wide
+leaves split (clock_tree.rst) was followed by this stage, unchanged, on the
+placed database of the same build (8 threads, 61 minutes). Global routing
+needed 13 extra iterations and left no overflow (M2 49.2%, M3 40.2%, M4
+38.7%).
+
+.. code-block:: text
+
+   tns max -125302.28   wns max -497.39   worst slack min -72.23   (before repair)
+   [INFO RSZ-0038] Inserted 174 buffers in 147 nets.
+   [INFO RSZ-0051] Resized 2963 instances: 203 up, 3 up match, 0 down, 2757 VT
+   final | 25 | 1125 | 0 | +0.4% | 0.306 | 0.000 | u_coarse.g_lane[3].u_sad.pair_sum[3][2]$_DFF_P_/SI
+   tns max -14035.53    wns max -69.30    worst slack min 0.31     (after repair)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner, hold at the fast)
+     - tree as built, after repair
+     - new tree, after repair
+   * - setup WNS
+     - -49.4 ps
+     - -69.3 ps
+   * - setup TNS
+     - -13.2 ns
+     - -14.0 ns
+   * - hold WNS
+     - -64.5 ps
+     - +0.3 ps
+   * - slew violations
+     - 10
+     - 7
+
+Hold is met at this stage for the first time, with 1,125 buffers, because
+the strip write buffers' registers no longer see a late clock. Setup is
+20 ps worse. Of the seven slew violations two are still tree buffers of the
+strip write buffer of bank 2, at their inputs (366.5 ps at SS), driven from
+upper levels that stand far from them. This database has not been routed.
