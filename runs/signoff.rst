@@ -1,5 +1,123 @@
+Sign-off runs
+=============
+
+Build from an empty folder
+--------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` ran at commit 9e4eea4
+(pending rows of 6a30b75) on the build folder that ``make final`` had begun
+from empty: synthesis of 0dd4d21, placement to global route of 4519ea0,
+detailed route, ECO, fill and GDS in this run. The stages already built
+were taken by content hash. The whole command was started three times,
+because sign-off found two faults of the ECO stage in the first two
+(eco.rst). The third run's ``signoff run`` took 82 minutes.
+
+.. code-block:: text
+
+   SIGNOFF OPEN lhotse_hme (not signed off): 22 passed; open: size, rtl, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figure
+   * - lock, design, bench, coverage, mutants, gatesim, equiv, structure, crossings, grid, placement, macros, lvs, drc, routing, power, parasitics, corners, sdc, constrained, exceptions, goals
+     - pass
+     - coverage 99.9% of lines and branches; mutants 93.3% (all) and 100% (control); workload power 136.5 mW at TT; wire length 1.634 m, 2,176,553 vias, 0 router violations; drc: no marker in a judged rule in 156 of 777 windows
+   * - size
+     - open
+     - 176,381 logic cells against 150,000
+   * - rtl
+     - open, 5 of 6 items
+     - 31 of 30,294 registers' next states differ
+   * - slack
+     - open, 37 of 54 items
+     - setup -30.6 ps at SS (15 of 62,126 ends, 0.197 ns in all); hold -31.8 ps at FF (4,379 ends), -25.4 ps at SS (596 ends), -18.1 ps at TT (1,915 ends); minimum pulse width -64.6 ps on 3 clock pins
+   * - electrical
+     - open, 9 of 19 items
+     - 126 pins over 320 ps slew at SS (worst 514.8 ps, a clock pin); scan_in[0] drives its first register with no port buffer
+   * - clocks
+     - open, 12 of 15 items
+     - clock-pin slew at TT 499.9 ps against 60 ps on 63 of 30,188 pins
+   * - ir
+     - open
+     - stopped: the feed points lay on no wire of the new M9 fingers
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.030646 ns (at least 0), u_ref_full_bank0.u_macro/rd_out[111] to u_full.g_region[1].u_region.row_data[17][127]$_DFF_P_/D; 15 of 62126 endpoints miss, by 0.1974 ns in all
+   fail hold/func/FF: -0.0318 ns (at least 0), u_full.u_sad.pair_sum[1][1]$_DFF_P_/QN to u_input.u_strip.g_full[2].u_full_buffer.write_data[80]$_DFFE_PP_/SI; 4379 of 62125 endpoints miss, by 17.55 ns in all
+   fail hold/func/SS: -0.025372 ns (at least 0), u_half.u_sad1.pair_negative[18]$_DFF_P_/QN to u_half.u_scan.second_view[5]$_SDFF_PP0_/SI; 596 of 62125 endpoints miss, by 2.229 ns in all
+   fail pulse_width/func/SS: -0.064616 ns (at least 0), u_input.u_strip.g_full[2].u_full_buffer.write_data[82]$_DFFE_PP_/CLK; 3 of 30188 endpoints miss, by 0.1924 ns in all
+   fail slew/func/SS: 126 pins over; worst u_input.u_strip.g_full[2].u_full_buffer.write_data[82]$_DFFE_PP_/CLK 0.5148 ns (at most 0.32)
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[0]
+   fail slew/func/TT: 499.91 ps (at most 60), u_input.u_strip.g_full[2].u_full_buffer.write_data[82]$_DFFE_PP_/CLK; 63 of 30188 pins over
+   fail registers: 31 of 30294 registers' next states differ from the RTL: u_half.center[10], u_half.center[11], u_half.center[12], u_half.center[20], u_half.center[21] and 26 more
+   error drop/VSS: power.sources: ['M9', 73.0, 17.0] lies on no wire of VSS
+
+The feed points in signoff/lhotse_hme.power.toml had been written for the
+12 um straps. ``make power-sources`` wrote them again from the placed
+database (840 points), and ``signoff run --only ir`` on the same final
+database then measured the drop:
+
+.. code-block:: text
+
+   fail drop/VSS: 3.3111 % (at most 2.4), 23.2 mV at clkbuf_4_11_0_clk_regs (248.94, 89.1)
+
+Against the first routed database (below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 67ef533
+     - this build
+   * - setup at SS
+     - -303.5 ps, 2,621 ends
+     - -30.6 ps, 15 ends
+   * - hold at FF
+     - -53.1 ps, 157 ends
+     - -31.8 ps, 4,379 ends
+   * - data and clock slew over 320 ps at SS
+     - 267 pins
+     - 126 pins
+   * - clock-pin slew over 60 ps at TT
+     - 156 pins, worst 214.8 ps
+     - 63 pins, worst 499.9 ps
+   * - drc
+     - 13 markers of M9.W.5
+     - none
+   * - VSS drop at 1.0 times the power
+     - 2.59%
+     - 3.31%
+   * - rtl next states that differ
+     - 20,189
+     - 31
+
+Causes of what is open:
+
+- **slack.** The 15 setup ends are full-level region registers behind the F
+  banks, the one-cycle read path that the plan names as a risk. Hold misses
+  at every corner, and the worst ends are scan inputs across leaves: into
+  the strip write buffer of bank 2, whose clock arrives late through the
+  wide leaves below, and between the half-level SAD and its scan registers.
+  The global-route stage left hold at -64.5 ps with its buffer bound spent;
+  routing brought it to -31.8 ps.
+- **clocks, electrical.** The worst clock pins and the worst slew are the
+  same registers, ``u_input.u_strip.g_full[2].u_full_buffer.write_data``,
+  which hang on tree buffers up to 114 um away (clock_tree.rst). The
+  clock-tree stage now moves those buffers to their loads and splits wide
+  leaves. scan_in[0] was the one scan input behind which hold repair had
+  placed no buffer, since the chains are stitched after the ports are
+  buffered. The global-route stage now buffers every scan port.
+- **ir.** VSS, worst over the F banks (above).
+- **rtl.** Bits 1 and 2 of the half-level bounds have no reset and take the
+  same value at every load, so synthesis keeps them as constants.
+- **size.** Over the locked limit (trial_synthesis.rst).
+
 Sign-off on the first routed database
-=====================================
+-------------------------------------
 
 The routed database of 67ef533 (detailed_route.rst) went through the final
 stage (``make final``: fill, extraction, GDS, 20 minutes) and then through
@@ -20,7 +138,7 @@ flow/bump.py now writes 0.25 nm units, the GDS was streamed again, and the
 bump cells are named under [[macro]] with their LEF and GDS.
 
 Full run
---------
+~~~~~~~~
 
 .. code-block:: text
 
@@ -79,7 +197,7 @@ and every miss now stands under its row:
    SIGNOFF OPEN lhotse_hme (not signed off): 21 passed; open: size, rtl, ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Causes
-------
+~~~~~~
 
 - **slack.** No repair ran after global routing. The worst ends are the
   full-level region loads, whose byte-rotation selects fan out from single
