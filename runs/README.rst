@@ -182,3 +182,53 @@ database of 72f9bc2.
      - n/r
      - 3,876 swaps
      - eco.rst
+   * - detailed route of the build from an empty folder
+     - 4519ea0 stages, run by ``make signoff`` at 30dcc18
+     - detailed route, 12 threads, 2 h 18 min
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - 0 (router)
+     - 1.634 m of wire
+     - detailed_route.rst
+   * - ECO of that build, first two runs
+     - 7f00a03 and 4519ea0
+     - ECO and GDS; sign-off found 7,113 hold buffers off the supply and 2,057 open nets
+     - -30.6 (from -60.3)
+     - -0.197 (from -9.96)
+     - -31.8
+     - 0
+     - lvs and drc fail (wires dropped)
+     - 690 swaps
+     - eco.rst
+   * - ``make signoff`` on that build
+     - 9e4eea4
+     - GDS, SIGNOFF OPEN (size, rtl, ir, slack, clocks, electrical)
+     - -30.6 (signoff, SS, 15 ends)
+     - -0.197
+     - -31.8 (FF, 4,379 ends)
+     - 0
+     - 0 (sign-off drc passes)
+     - 29,815 cells and 13,666 macros, 60.5%
+     - signoff.rst, signoff.csv
+   * - clock tree with buffers at their loads and wide leaves split
+     - 6aea6f1 on the placement of the build from an empty folder
+     - clock tree with setup and hold repair
+     - -25.8
+     - -3.3
+     - -33.7 (3,193 hold buffers, bound)
+     - n/r
+     - n/r
+     - 0 clock pins over 60 ps (was 63)
+     - clock_tree.rst
+   * - global route on that tree
+     - 30dcc18 stage
+     - global route with repair
+     - -69.3
+     - -14.0
+     - +0.3 (1,125 hold buffers)
+     - 0
+     - n/r
+     - 7 slew violations
+     - global_route.rst
