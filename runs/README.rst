@@ -5,9 +5,9 @@ One row per run that decided something. Slack is at the slow corner with
 ideal clocks unless the stage says otherwise; "n/r" means the stage was not
 reached.
 
-layout_routed.png is drawn from the final GDS by ``make layout-picture``
-(flow/gds_picture.py) and copied here; layout_placed.png shows the placed
-database of 72f9bc2.
+layout_routed.png is drawn from the final GDS of the ``make signoff`` run of
+9e4eea4 by ``make layout-picture`` (flow/gds_picture.py) and copied here.
+layout_placed.png shows the placed database of 72f9bc2.
 
 .. list-table::
    :header-rows: 1
