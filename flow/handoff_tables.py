@@ -27,15 +27,17 @@ def centre(block, box):
 
 # BUMPS
 def bumps(block):
-    pads = {}
+    # The supply pins under a bump are the M9 fingers of its pad, so a bump owns every pin box inside it.
+    pads = []
     for bterm in block.getBTerms():
         if bterm.getSigType() not in ("POWER", "GROUND"):
             continue
         for bpin in bterm.getBPins():
             for box in bpin.getBoxes():
-                pads[(box.xMin(), box.yMin(), box.xMax(), box.yMax())] = bterm.getNet().getName()
+                pads.append((box.xMin(), box.yMin(), box.xMax(), box.yMax(), bterm.getNet().getName()))
 
     rows = []
+    covered = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getType() != "COVER_BUMP":
@@ -44,19 +46,23 @@ def bumps(block):
         layers = {box.getTechLayer().getName() for mterm in master.getMTerms()
                   for mpin in mterm.getMPins() for box in mpin.getGeometry()}
         box = inst.getBBox()
-        pad_net = pads.get((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        under = [pad for pad in pads
+                 if box.xMin() <= pad[0] and pad[2] <= box.xMax() and box.yMin() <= pad[1] and pad[3] <= box.yMax()]
+        covered += len(under)
         if len(nets) != 1 or len(layers) != 1:
             sys.exit(f"handoff_tables: bump {inst.getName()} has nets {sorted(nets)} on layers {sorted(layers)}")
-        if pad_net != next(iter(nets)):
-            sys.exit(f"handoff_tables: bump {inst.getName()} has no block pin of net {next(iter(nets))} under it")
+        pad_net = next(iter(nets))
+        if not under or any(pad[4] != pad_net for pad in under):
+            sys.exit(f"handoff_tables: bump {inst.getName()} has no block pin of net {pad_net} under it, "
+                     f"or one of another net")
         x, y = centre(block, box)
         rows.append((x, y, inst.getName(), pad_net, layers.pop(),
                      microns(block, box.xMax() - box.xMin()), microns(block, box.yMax() - box.yMin())))
 
     if not rows:
         sys.exit("handoff_tables: the database holds no bump cells")
-    if len(rows) != len(pads):
-        sys.exit(f"handoff_tables: {len(rows)} bump cells against {len(pads)} supply pins")
+    if covered != len(pads):
+        sys.exit(f"handoff_tables: {len(pads) - covered} of {len(pads)} supply pin shapes lie under no bump")
     header = ("name", "net", "x_um", "y_um", "layer", "width_um", "height_um")
     return header, [(name, net, f"{x:.3f}", f"{y:.3f}", layer, f"{width:.3f}", f"{height:.3f}")
                     for x, y, name, net, layer, width, height in sorted(rows)]
