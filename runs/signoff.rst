@@ -65,6 +65,28 @@ database then measured the drop:
 
    fail drop/VSS: 3.3111 % (at most 2.4), 23.2 mV at clkbuf_4_11_0_clk_regs (248.94, 89.1)
 
+The project's own steps in the same run ended "5 passed, 3 failed":
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``gate-scan``
+     - ``GATE PASS scan: 16 chains, 3838 shift cycles from cycle 2`` (chains of 1,886 to 1,887 flops)
+   * - ``gate-xcheck``
+     - ``GATE FAIL xcheck: control output unknown: s_cur_tready 1, s_ref_tready x, m_res_valid 0, m_cfg_valid 0 (cycle 9)``, the same with a 12-cycle reset (tests/gate/README.rst)
+   * - ``gate-mbist``
+     - ``GATE PASS mbist: all 12 macros pass``
+   * - ``ir-maps``
+     - fail: VSS 4.09% (28.7 mV) at 1.25 times the workload's 136.5 mW against 3%, worst at (248.9, 89.1) um; VDD 2.66%
+   * - ``layout-checks``
+     - pass: 11.6% SLVT of 210,624 cells, utilization 60.1%, clock skew 333.3 ps (setup) at SS, reported only
+   * - ``layout-picture``
+     - runs/layout_routed.png
+   * - ``handoff``
+     - fail: the bump table stopped on ``bump_0_0 has no block pin of net VDD under it``, since the pads' supply pins are now fingers; fixed in flow/handoff_tables.py, and ``make handoff`` was run again on the same database
+
 Against the first routed database (below):
 
 .. list-table::
