@@ -313,3 +313,22 @@ the strip write buffers' registers no longer see a late clock. Setup is
 20 ps worse. Of the seven slew violations two are still tree buffers of the
 strip write buffer of bank 2, at their inputs (366.5 ps at SS), driven from
 upper levels that stand far from them. This database has not been routed.
+
+The stage was then run again on the same tree with every scan input
+buffered (flow/global_route_pre.tcl of 247d1f5), in 63 minutes. The global
+routes came out different, and hold repair left setup much worse:
+
+.. code-block:: text
+
+   tns max -88950.12    wns max -301.85   worst slack min -45.46   (before repair)
+   final |  8 | 2756 | 60 | 3 | 66 | +0.0% | -22.464 | -1858.4 | -4003.2 | 514 | u_full.g_region\[0\].u_region.row_data\[17\]\[55\]$_DFF_P_/D
+   final | 20 | 1125 |  0 | +0.6% | -2.451 | -3.918 | u_full.u_sad.group_sum[0][11]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 1125 hold buffers.
+   global route: hold repair stopped: RSZ-0060
+   tns max -16334.17    wns max -133.88   worst slack min -2.45    (after repair)
+
+Setup repair reached -22.5 ps, and the hold repair that followed spent its
+1,125 buffers and left setup at -133.9 ps, although the stage gives it a
+20 ps hold margin and lets it make no setup end worse. The cause has not
+been traced. This global-route database is the one in the build folder for
+the next build, and it is not to be routed before that is understood.
