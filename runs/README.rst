@@ -232,3 +232,13 @@ layout_placed.png shows the placed database of 72f9bc2.
      - n/r
      - 7 slew violations
      - global_route.rst
+   * - global route on that tree, scan inputs buffered
+     - 247d1f5
+     - global route with repair
+     - -133.9 (-22.5 before hold repair)
+     - -16.3
+     - -2.5 (1,125 hold buffers, bound)
+     - 0
+     - n/r
+     - 9 slew violations
+     - global_route.rst
