@@ -240,5 +240,5 @@ layout_placed.png shows the placed database of 72f9bc2.
      - -2.5 (1,125 hold buffers, bound)
      - 0
      - n/r
-     - 9 slew violations
+     - 23 slew violations
      - global_route.rst
