@@ -85,7 +85,7 @@ The project's own steps in the same run ended "5 passed, 3 failed":
    * - ``layout-picture``
      - runs/layout_routed.png
    * - ``handoff``
-     - fail: the bump table stopped on ``bump_0_0 has no block pin of net VDD under it``, since the pads' supply pins are now fingers; fixed in flow/handoff_tables.py, and ``make handoff`` was run again on the same database
+     - fail: the bump table stopped on ``bump_0_0 has no block pin of net VDD under it``, since the pads' supply pins are now fingers; fixed in flow/handoff_tables.py (5930929), after which ``make handoff`` on the same database wrote every view: GDS, LEF, Liberty for the three corners, netlist, SPEF, SDC for the three modes, bump map, pin order and IR report
 
 Against the first routed database (below):
 
