@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                 # twice the planned 50,000 placed cells
+cells = 370000                 # twice the planned size: trial synthesis at 8 lanes corrected it from 50,000 to about 185,000 cells
 
 [limits]
 ir_drop_pct = 2.4              # 3% per rail at 1.25 times the workload's power; a static drop scales with the load current
@@ -73,3 +73,8 @@ max = 8
 [[goal]]
 figure = "macro_area_um2"
 min = 13660                    # four 256x128 full, two 256x128 half, two 64x256 quarter, two 128x64 current, two 256x64 row-above
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 73563                    # 363.072 x 202.612 um: 1.8:1 at 52% starting utilization, fixed at RTL freeze
