@@ -115,13 +115,15 @@ module hme_half_refine
   logic              pending_top;                // by = 0
   logic [3:0]        pending_strip_base;
   logic [6:0]        pending_current_base;
-  logic signed [6:0] pending_low;
-  logic signed [6:0] pending_high;
+  logic [3:0]        pending_low_step;           // bits 6 to 3 of the bounds
+  logic [3:0]        pending_high_step;
 
   logic              active_bank;
   logic              active_top;
   logic [3:0]        active_strip_base;
   logic [6:0]        active_current_base;
+  logic [3:0]        active_low_step;
+  logic [3:0]        active_high_step;
   logic signed [6:0] active_low;
   logic signed [6:0] active_high;
 
@@ -153,8 +155,8 @@ module hme_half_refine
       pending_top <= block_desc.by == 9'd0;
       pending_strip_base <= (strip_sum >= 5'd12) ? 4'(strip_sum - 5'd12) : strip_sum[3:0];
       pending_current_base <= 7'(21 * block_desc.record) + 7'd17;
-      pending_low <= low_next;
-      pending_high <= high_next;
+      pending_low_step <= low_next[6:3];
+      pending_high_step <= high_next[6:3];
     end
   end
 
@@ -164,10 +166,14 @@ module hme_half_refine
       active_top <= pending_top;
       active_strip_base <= pending_strip_base;
       active_current_base <= pending_current_base;
-      active_low <= pending_low;
-      active_high <= pending_high;
+      active_low_step <= pending_low_step;
+      active_high_step <= pending_high_step;
     end
   end
+
+  // Every low bound is 8k + 2 and every high bound 8k + 6, so their three low bits are not stored.
+  assign active_low = $signed({active_low_step, 3'b010});
+  assign active_high = $signed({active_high_step, 3'b110});
 
   // ROW ABOVE
   always_ff @(posedge clk) begin
