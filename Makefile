@@ -5,7 +5,7 @@ CONFIG := signoff/$(TOP).toml
 NUM_CORES ?= 8
 PYTHON ?= python3
 
-KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 RTL_FILES = $(shell $(PYTHON) flow/design_files.py design.json files)
 SRAM_MODELS := $(wildcard tb/sram/*.sv)
 BENCH_FILES := tb/lhotse_hme_tb.sv

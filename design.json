@@ -21,6 +21,7 @@
     "rtl/hme_mbist.sv",
     "rtl/hme_region_full.sv",
     "rtl/hme_region_half.sv",
+    "rtl/hme_reset_gate.sv",
     "rtl/hme_reset_sync.sv",
     "rtl/hme_sad4.sv",
     "rtl/hme_sad64.sv",

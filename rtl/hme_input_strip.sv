@@ -51,6 +51,8 @@ module hme_input_strip (
   logic accept;
   logic [5:0] beat;                        // next beat at the port
   logic [5:0] beat_following;
+  logic [5:0] beat_next;
+  logic [5:0] beat_reset_next;
   logic [3:0] slot;
   logic [3:0] slot_following;
   logic port_clk;
@@ -124,17 +126,28 @@ module hme_input_strip (
   assign beat_following = (beat == 6'd39) ? 6'd0 : beat + 6'd1;
   assign slot_following = (slot == 4'd11) ? 4'd0 : slot + 4'd1;
 
+  // The beat counter takes its reset through kit gates. Mapped as one cone with the reset, its
+  // own output met itself in one gate, and a four-state simulation kept it unknown through reset.
+  assign beat_next = accept ? beat_following : beat;
+
+  hme_reset_gate #(
+    .WIDTH (6)
+  ) u_beat_reset (
+    .rst   (rst),
+    .next  (beat_next),
+    .gated (beat_reset_next)
+  );
+
+  always_ff @(posedge clk) begin
+    beat <= beat_reset_next;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      beat <= '0;
       slot <= '0;
       beat_valid <= 1'b0;
     end else begin
       beat_valid <= accept | (beat_valid & ~beat_leave);
-
-      if (accept) begin
-        beat <= beat_following;
-      end
 
       if (restart) begin
         slot <= 4'd0;
