@@ -638,8 +638,35 @@ fed from VDD and VSS bumps alternating on a 50 um grid from (25, 25) um.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 72f9bc2, the last commit that changed ``rtl/``.
-Its synthesis, floorplan and placement are the ones that the clock tree and
-routing start from, and the outline above is fixed with it. A later change
-to the RTL is made as an ECO: a patch in ``eco/`` applied to a copy, with a
+The RTL was frozen at commit 72f9bc2, and the outline above is fixed with
+it. After that, ``rtl/`` changes only where a sign-off report of the routed
+design shows that the mapped netlist cannot match the RTL. Each such change
+is listed below with its reason, and the bench, coverage and mutant runs are
+repeated on it. The outline does not change with them. Any other change to
+the RTL is made as an ECO: a patch in ``eco/`` applied to a copy, with a
 script on the frozen database and a sign-off configuration of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - commit
+     - report
+     - change
+   * - 5a53f59
+     - The rtl check of the sign-off run of commit 9e4eea4 found 31 next
+       states that differ from the RTL. Bits 0 to 2 of the half-level bounds
+       (``u_half`` pending and active low and high) take one value at every
+       load and have no reset, so synthesis kept them as constants while the
+       RTL starts them unknown.
+     - Only bits 6 to 3 of each bound are stored. The low bits are constant
+       (010 for a low bound, 110 for a high bound).
+   * - e31eea7
+     - The four-state reset simulation of the final netlist of commit 9e4eea4
+       left ``s_ref_tready`` unknown after reset. Bits 3 and 4 of the strip
+       beat counter stayed unknown, because their mapped next-state logic
+       took the register's own output on two paths that met in one gate.
+     - The counter's next state passes through ``hme_reset_gate``, two-input
+       AND cells of the kit with the inverted reset, so the reset is the last
+       gate after mapping. The register keeps its synchronous reset and its
+       scan flop.
