@@ -28,9 +28,11 @@ cases-check:
 	diff -r -x README.rst tests/cases build/cases
 
 # BENCH ON THE RTL
+# The busy counters read the design's internal enables, so only this RTL build has them; the sign-off builds
+# of the bench, which also run on netlists, leave them out.
 build/sim/Vlhotse_hme_tb: $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES)
 	mkdir -p build/sim
-	verilator --binary --timing -j 4 -Wno-fatal --top-module lhotse_hme_tb -Mdir build/sim \
+	verilator --binary --timing -j 4 -Wno-fatal +define+BUSY_COUNTERS --top-module lhotse_hme_tb -Mdir build/sim \
 	  -o Vlhotse_hme_tb $(RTL_FILES) $(SRAM_MODELS) $(KIT_CELLS) $(BENCH_FILES)
 
 # One run by hand, for example: make sim RUN="+test=workload +case=workload"

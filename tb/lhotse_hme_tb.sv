@@ -707,6 +707,74 @@ module lhotse_hme_tb;
     endcase
   endfunction
 
+  // BUSY COUNTERS
+  // The counters read enables inside the design by name, which a netlist does not keep, so only the RTL build of
+  // make sim defines BUSY_COUNTERS. They count from the cycle after the first block start to the last result.
+`ifdef BUSY_COUNTERS
+  localparam int BUSY_UNITS = 16;
+  localparam string BUSY_NAMES [BUSY_UNITS] = '{
+    "coarse_lanes", "half_array", "full_array", "satd",
+    "sram_f0", "sram_f1", "sram_f2", "sram_f3", "sram_h0", "sram_h1",
+    "sram_q0", "sram_q1", "sram_c0", "sram_c1", "sram_r0", "sram_r1"
+  };
+
+  logic [BUSY_UNITS-1:0] busy_now;
+  int busy_total [BUSY_UNITS];
+  int busy_at_result [BUSY_UNITS];
+  int busy_first_start = -1;
+  int busy_last_result = -1;
+
+  // Arrays
+  assign busy_now[0] = dut.u_coarse.search_active;
+  assign busy_now[1] = dut.u_half.u_sad0.in_valid | dut.u_half.u_sad1.in_valid;
+  assign busy_now[2] = dut.u_full.u_sad.valid;
+  assign busy_now[3] = dut.u_satd.input_load | dut.u_satd.column_active | dut.u_satd.term_active
+                       | dut.u_satd.partial_load | dut.u_satd.total_load | dut.u_satd.accumulate_load;
+
+  // Macro enables
+  assign busy_now[4] = dut.u_ref_full_bank0.u_macro.ce_in;
+  assign busy_now[5] = dut.u_ref_full_bank1.u_macro.ce_in;
+  assign busy_now[6] = dut.u_ref_full_bank2.u_macro.ce_in;
+  assign busy_now[7] = dut.u_ref_full_bank3.u_macro.ce_in;
+  assign busy_now[8] = dut.u_ref_half_bank0.u_macro.ce_in;
+  assign busy_now[9] = dut.u_ref_half_bank1.u_macro.ce_in;
+  assign busy_now[10] = dut.u_ref_quarter_bank0.u_macro.ce_in;
+  assign busy_now[11] = dut.u_ref_quarter_bank1.u_macro.ce_in;
+  assign busy_now[12] = dut.u_cur_bank0.u_macro.ce_in;
+  assign busy_now[13] = dut.u_cur_bank1.u_macro.ce_in;
+  assign busy_now[14] = dut.u_above_bank0.u_macro.ce_in;
+  assign busy_now[15] = dut.u_above_bank1.u_macro.ce_in;
+
+  task automatic count_busy();
+    if (busy_first_start < 0) begin
+      if (blocks_started > 0)
+        busy_first_start = cycle;
+      return;
+    end
+    for (int unit = 0; unit < BUSY_UNITS; unit++)
+      if (busy_now[unit] === 1'b1)
+        busy_total[unit]++;
+    if (m_res_valid) begin
+      busy_at_result = busy_total;
+      busy_last_result = cycle;
+    end
+  endtask
+
+  task automatic print_busy();
+    int window;
+    window = busy_last_result - busy_first_start;
+    $display("FIGURE busy_window_cycles %0d", window);
+    for (int unit = 0; unit < BUSY_UNITS; unit++)
+      $display("FIGURE busy_%s %0.1f", BUSY_NAMES[unit], 100.0 * busy_at_result[unit] / window);
+  endtask
+`else
+  task automatic count_busy();
+  endtask
+
+  task automatic print_busy();
+  endtask
+`endif
+
   // CYCLE
   task automatic step();
     bit cur_fire;
@@ -737,6 +805,7 @@ module lhotse_hme_tb;
     if (ref_fire) take_ref_beat();
     if (cur_fire) transfers++;
     if (ref_fire) transfers++;
+    count_busy();
 
     // Watchdog
     if (cur_fire || ref_fire || m_res_valid || m_cfg_valid)
@@ -813,6 +882,7 @@ module lhotse_hme_tb;
       $display("FIGURE lanes %0d", lanes_figure);
       $display("FIGURE block_interval_cycles %0d", interval_max);
       $display("FIGURE latency_cycles %0d", latency_seen);
+      print_busy();
     end
     $display("%0d results and %0d readback words checked, %0d resets, %0d cycles", results_checked, readbacks_checked,
              resets_applied, cycle);
