@@ -474,6 +474,112 @@ not read, and ``s_ref_tready`` falls while a buffer is full.
      - 1 (p = 60)
      - 2
 
+Activity at full rate
+~~~~~~~~~~~~~~~~~~~~~
+
+Power and IR drop are judged on the workload run, so we count how often each
+array and macro works in it. A unit is busy in a cycle as follows:
+
+* The coarse lanes are busy in a cycle in which they score a group of 8
+  candidate positions (``search_active``). Positions outside the block's
+  range or the frame are scored as well and only dropped by the best-four
+  selection, so they count.
+* The half-level array is busy when either of its two 64-pixel lanes takes a
+  candidate (``in_valid`` of ``u_sad0`` or ``u_sad1``).
+* The full-level array is busy when it takes one 8-row half of a candidate
+  (``valid`` of ``u_sad``).
+* The SATD unit is busy while any of its stages loads, from the first row
+  into its first adder level to the last accumulation (t = 264 to 286).
+* A macro is busy when its chip enable (``ce_in``) is high, for a read or a
+  write.
+
+The planned share is that of one interval of 80 cycles, from the pipeline
+table and the port schedule, and for a memory it is the mean over its banks.
+The measured share comes from ``make sim RUN="+test=workload +case=workload"``
+at commit dfa54a4, which counts the enables above from the cycle after the
+first block start to the last result (Top-level testbench, Runs). This window
+is 6,232 cycles long and holds the 72 blocks of two 12x3 frames of noise
+texture: one interval for each block but the last, three more at the change
+of frame while the second frame's prologue strips come in, and the 312 cycles
+of the last block. A unit with a fixed amount of work per block is
+therefore busy for 72 x 80 / 6,232 = 92.4% of its planned share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - work per block
+     - planned share of an interval
+     - measured share of the window
+   * - coarse lanes
+     - 71 cycles
+     - 88.8%
+     - 82.0%
+   * - half-level array
+     - 63 cycles
+     - 78.8%
+     - 72.8%
+   * - full-level array
+     - 54 cycles
+     - 67.5%
+     - 62.4%
+   * - SATD unit
+     - 23 cycles
+     - 28.8%
+     - 26.6%
+   * - F0, F1, F2, F3
+     - 108 to 162 reads, 80 writes
+     - 58.8% to 75.6%
+     - 59.0%, 58.8%, 59.0%, 59.1%
+   * - H0, H1
+     - 60 to 105 reads, 20 writes
+     - 50.0% to 78.1%
+     - 52.5%, 52.5%
+   * - Q0, Q1
+     - 27 reads, 3 writes
+     - 18.8%
+     - 17.2%, 17.2%
+   * - C0, C1
+     - 37 reads on both banks, 21 writes on each
+     - 72.5%
+     - 66.7%, 66.7%
+   * - R0, R1
+     - 1 read, 1 write
+     - 1.25%
+     - 1.0%, 1.0%
+
+The arrays match the schedule exactly, since 82.0% of 6,232 cycles is 71
+cycles for each of the 72 blocks, and likewise 63, 54 and 23. With the 92.4%
+taken out, the memories come to 63.8% (F), 56.8% (H), 18.6% (Q) and 72.2% (C)
+of an interval, inside the planned ranges and within 0.3 points of the planned
+Q and C shares. R is lower than planned because the top row of a frame reads
+nothing from it.
+
+Several units are idle by the schedule:
+
+* The F banks are free for at least 78 of their 320 bank cycles in every
+  interval. A block reads 54 region rows of 2 or 3 words, three only when the
+  region starts in the last column of a strip, and its strip writes 80 words,
+  at most 242 bank cycles. This traffic is fixed per block. At 10 lanes
+  (T = 66) it would fill 242 of 264 bank cycles, and at 8 lanes the 14 cycles
+  that each bank gains per interval stay free.
+* The coarse lanes wait 9 cycles of every interval, the margin in
+  T = ceil(561 / 8) + 9.
+* The SATD unit takes one row a cycle, so it works 23 cycles of 80.
+* Q carries only the 27 quarter words of the coarse search and 3 words of a
+  strip, and R one read and one write a block.
+
+Note that the port schedule counts all eight half rows of a block against
+each C bank, while each bank takes four of them, so a C bank is planned at 58
+of 80 cycles and not 62.
+
+The power check takes its activity from the whole workload run of 6,958
+cycles, with the reset, the first frame's prologue and the drain, in which
+the blocks fill 5,760 cycles (82.8%). The switching of a unit with a fixed
+amount of work per block is therefore 82.8% of its full-rate value there. The
+IR target applies 1.25 times the workload's power, which covers this
+(1 / 0.828 = 1.21).
+
 Reset
 -----
 
