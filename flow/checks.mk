@@ -6,7 +6,7 @@ IR_DIR     := build/ir
 IR_TESTS   := $(IR_DIR)/tests
 LAYOUT_DIR := build/layout_checks
 
-.PHONY: ir-maps ir-dev-power ir-fails layout-checks layout-checks-fails power-sources layout-picture
+.PHONY: ir-maps ir-dev-power ir-fails layout-checks layout-checks-fails power-sources layout-picture pin-picture
 
 # The kit's view lists and flow settings, as the ORFS makefile resolves them.
 $(IR_DIR)/views.txt $(LAYOUT_DIR)/views.txt: $(wildcard flow/config.mk flow/design.mk flow/finish.mk)
@@ -103,3 +103,12 @@ PICTURE_PNG ?= build/pictures/layout_routed.png
 
 layout-picture:
 	$(FLOW_PYTHON) flow/gds_picture.py $(PICTURE_GDS) $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(PICTURE_PNG)
+
+# PIN PICTURE
+# Outline, macros, signal pins by edge and supply bumps of the final database, for the integration notes.
+PIN_PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+PIN_PICTURE_PNG ?= build/pictures/pins_routed.png
+
+pin-picture:
+	rm -f $(PIN_PICTURE_PNG)
+	openroad -no_splash -threads 1 -python -exit flow/pin_picture.py $(PIN_PICTURE_ODB) $(PIN_PICTURE_PNG)

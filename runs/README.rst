@@ -7,7 +7,9 @@ reached.
 
 layout_routed.png is drawn from the final GDS of the ``make signoff`` run of
 9e4eea4 by ``make layout-picture`` (flow/gds_picture.py) and copied here.
-layout_placed.png shows the placed database of 72f9bc2.
+pins_routed.png is drawn from the final database of that run by ``make
+pin-picture`` (flow/pin_picture.py) and copied here. layout_placed.png shows
+the placed database of 72f9bc2.
 
 .. list-table::
    :header-rows: 1
