@@ -77,3 +77,29 @@ gds = "build/flow/bump/hme_bump.gds"
 name = "hme_bump_vss"
 lef = "build/flow/bump/hme_bump.lef"
 gds = "build/flow/bump/hme_bump.gds"
+
+# FAULTS
+# The left neighbour's final vector is the loop from S3 of one block to S3 of the next; taken with
+# the block fields it is the vector of block n - 2. The centers case makes the third center win.
+[[fault]]
+name = "left_vector_two_back"
+patch = "signoff/faults/left_vector_two_back.patch"
+fails = "bench:run/test=check,case=centers"
+
+# The result must leave exactly L = 312 cycles after beat 16.
+[[fault]]
+name = "result_one_cycle_late"
+patch = "signoff/faults/result_one_cycle_late.patch"
+fails = "bench:run/test=workload,case=workload"
+
+# Strip writes to F must keep off the cycles of the region loads; a late busy lets them collide.
+[[fault]]
+name = "full_write_on_read"
+patch = "signoff/faults/full_write_on_read.patch"
+fails = "bench:run/test=workload,case=workload"
+
+# The three region buffers rotate so that the winner's buffer is loaded last, after its rows are streamed.
+[[fault]]
+name = "region_buffer_rotation"
+patch = "signoff/faults/region_buffer_rotation.patch"
+fails = "bench:run/test=workload,case=workload"
