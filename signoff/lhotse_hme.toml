@@ -79,26 +79,26 @@ lef = "build/flow/bump/hme_bump.lef"
 gds = "build/flow/bump/hme_bump.gds"
 
 # FAULTS
-# The left neighbour's final vector is the loop from S3 of one block to S3 of the next; taken with
-# the block fields it is the vector of block n - 2. The centers case makes the third center win.
+# The left neighbor's vector is the loop from S3 of one block to S3 of the next, and the centers case
+# has blocks that this center wins.
 [[fault]]
 name = "left_vector_two_back"
 patch = "signoff/faults/left_vector_two_back.patch"
 fails = "bench:run/test=check,case=centers"
 
-# The result must leave exactly L = 312 cycles after beat 16.
+# Every result must leave exactly L = 312 cycles after beat 16.
 [[fault]]
 name = "result_one_cycle_late"
 patch = "signoff/faults/result_one_cycle_late.patch"
 fails = "bench:run/test=workload,case=workload"
 
-# Strip writes to F must keep off the cycles of the region loads; a late busy lets them collide.
+# Strip writes must keep off the F banks during region loads, and a late busy flag lets them collide.
 [[fault]]
 name = "full_write_on_read"
 patch = "signoff/faults/full_write_on_read.patch"
 fails = "bench:run/test=workload,case=workload"
 
-# The three region buffers rotate so that the winner's buffer is loaded last, after its rows are streamed.
+# The winner's region buffer must be loaded last, after its rows have gone to the SATD stage.
 [[fault]]
 name = "region_buffer_rotation"
 patch = "signoff/faults/region_buffer_rotation.patch"
