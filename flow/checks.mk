@@ -61,9 +61,16 @@ LAYOUT_SDC  ?= constraints/func.sdc
 LAYOUT_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 LAYOUT_STEPS := cells slow fast
 
-# Arguments: step, database, SDC, output folder
+# A database without SPEF (LAYOUT_SPEF=) is timed on its own global routes, or on placement estimates with
+# LAYOUT_ESTIMATE=placement. The clock power comes from the sign-off run's workload table when it exists, and
+# from report_power with default activity when LAYOUT_POWER is empty.
+LAYOUT_ESTIMATE ?= global_route
+LAYOUT_POWER    ?= $(wildcard build/signoff/full/power/instances.tsv)
+
+# Arguments: step, database, SDC, output folder, further settings
 layout_check = LAYOUT_STEP=$(1) LAYOUT_ODB=$(2) LAYOUT_SDC=$(3) LAYOUT_OUT=$(4) LAYOUT_SPEF=$(LAYOUT_SPEF) \
-  LAYOUT_VIEWS=$(LAYOUT_DIR)/views.txt $(CHECKS_OPENROAD) flow/layout_checks.tcl
+  LAYOUT_ESTIMATE=$(LAYOUT_ESTIMATE) LAYOUT_POWER=$(LAYOUT_POWER) LAYOUT_VIEWS=$(LAYOUT_DIR)/views.txt $(5) \
+  $(CHECKS_OPENROAD) flow/layout_checks.tcl
 
 # Each corner runs in a session of its own. Every step runs, and the target fails if any of them failed.
 layout-checks: $(LAYOUT_DIR)/views.txt
