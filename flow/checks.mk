@@ -79,7 +79,9 @@ layout-checks: $(LAYOUT_DIR)/views.txt
 	  grep -h '^layout:' $(LAYOUT_DIR)/$$step.log; \
 	done; exit $$status
 
-# The checks must fail on a missing database and on a clock-path transition limit that the tree cannot meet.
+# The checks must fail on a missing database, on a clock-path transition limit that the tree cannot meet, on
+# registers that get no clock and on a power table of another netlist. The last two share one run, which
+# blocks every clock gate and times on placement estimates.
 layout-checks-fails: $(LAYOUT_DIR)/views.txt
 	@mkdir -p $(LAYOUT_DIR)/tests
 	! $(call layout_check,cells,$(LAYOUT_DIR)/tests/missing.odb,$(LAYOUT_SDC),$(LAYOUT_DIR)/tests) \
@@ -89,6 +91,15 @@ layout-checks-fails: $(LAYOUT_DIR)/views.txt
 	! $(call layout_check,fast,$(LAYOUT_ODB),$(LAYOUT_DIR)/tests/tight.sdc,$(LAYOUT_DIR)/tests) \
 	  > $(LAYOUT_DIR)/tests/tight.log 2>&1
 	grep -q 'layout: FAIL clock_slew_fast' $(LAYOUT_DIR)/tests/tight.log
+	printf 'source $(LAYOUT_SDC)\nset_disable_timing [get_cells -filter "is_clock_gate == 1" *]\n' \
+	  > $(LAYOUT_DIR)/tests/blocked.sdc
+	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nu_absent\tINVx1_ASAP7_75t_L\t0\t0\t0\t1e-6\n' \
+	  > $(LAYOUT_DIR)/tests/foreign.tsv
+	! $(call layout_check,slow,$(LAYOUT_ODB),$(LAYOUT_DIR)/tests/blocked.sdc,$(LAYOUT_DIR)/tests,\
+	  LAYOUT_SPEF= LAYOUT_ESTIMATE=placement LAYOUT_POWER=$(LAYOUT_DIR)/tests/foreign.tsv) \
+	  > $(LAYOUT_DIR)/tests/blocked.log 2>&1
+	grep -q 'layout: FAIL clock_arrival_slow [1-9]' $(LAYOUT_DIR)/tests/blocked.log
+	grep -q 'layout: FAIL .*foreign.tsv does not match' $(LAYOUT_DIR)/tests/blocked.log
 	@grep -h 'layout: FAIL' $(LAYOUT_DIR)/tests/*.log
 	@echo "the layout checks fail as they should"
 
