@@ -300,3 +300,115 @@ on the placed database of the build from an empty folder, 8 threads,
 Setup after the tree is 5.7 ps worse, within what the global-route repair
 recovered on the build as routed. Not measured yet: slew at SS and after
 routing, which the next routed database will show.
+
+Insertion delay, skew and clock power
+-------------------------------------
+
+``make layout-checks`` now reports, at SS and FF in the functional mode,
+the late rising clock arrival at the 30,188 register and 12 SRAM clock pins,
+its skew over all of them, over the registers and over the SRAMs, the cells
+on the clock nets and their share of the power. The clock gates' own pins
+are not sinks here. The arrivals include the SDC's 1.05 late derate. A
+register or SRAM clock pin without an arrival fails the check, which was
+seen to fail with every clock gate disabled (28,951 of 30,200 pins).
+
+We ran it on two databases (4 threads, 4 to 5 minutes and at most 4.1 GB
+each):
+
+- the routed database of commit 9e4eea4, with its SPEF and the workload's
+  per-instance power table (TT) of the same sign-off run;
+- the tree stage of commit 6aea6f1 from the next build, which has no SPEF
+  and was timed on placement estimates (``LAYOUT_SPEF=
+  LAYOUT_ESTIMATE=placement LAYOUT_POWER=``). Without a power table, its
+  power is from ``report_power`` with OpenSTA's default activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed (9e4eea4), SS
+     - routed (9e4eea4), FF
+     - tree stage (6aea6f1), SS
+     - tree stage (6aea6f1), FF
+   * - insertion delay min, mean, max
+     - 485.3, 520.4, 662.8 ps
+     - 294.6, 327.0, 477.4 ps
+     - 578.4, 632.4, 697.3 ps
+     - 370.2, 434.1, 516.8 ps
+   * - skew over registers and SRAMs
+     - 177.5 ps
+     - 182.8 ps
+     - 119.0 ps
+     - 146.6 ps
+   * - skew over registers
+     - 177.5 ps
+     - 182.8 ps
+     - 119.0 ps
+     - 146.6 ps
+   * - skew over SRAMs
+     - 18.4 ps (516.9 to 535.3 ps)
+     - 16.3 ps (319.4 to 335.7 ps)
+     - 64.6 ps (613.2 to 677.8 ps)
+     - 73.5 ps (407.3 to 480.8 ps)
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells on the clock nets
+     - routed (9e4eea4)
+     - tree stage (6aea6f1)
+   * - tree buffers (``clkbuf_``, the SRAM drivers included)
+     - 4,583
+     - 4,606
+   * - dummy loads of the tree builder (``clkload``)
+     - 3,161
+     - 3,161
+   * - balancing buffers (``balance_``)
+     - 4,219
+     - 4,186
+   * - clock gates
+     - 116
+     - 116
+   * - other buffers
+     - 5
+     - 5
+   * - clock network power
+     - 20.88 mW of 117.27 mW (17.8%), workload table
+     - 27.13 mW of 428.06 mW (6.3%) at SS, default activity
+
+On the routed database the SRAMs arrive within 18.4 ps of each other and
+close to the registers' mean, so none of them is clocked early. The register
+skew comes from a late tail: the earliest register is 35 ps below the mean
+and the latest, in the strip write buffer of bank 2
+(``u_input.u_strip.g_full[2].u_full_buffer``), 142 ps above it at SS. That
+is the late clock that Sign-off runs, "Build from an empty folder", gives
+as a cause of the hold misses. On the tree stage
+the registers spread over 119.0 ps at SS and 146.6 ps at FF, and the SRAMs
+over about 70 ps, with an H bank earliest at SS (``u_ref_half_bank1``).
+Why that tree has more skew at FF than at SS has not been traced. Its 23
+extra tree buffers are the copies for wide leaves. The five other buffers
+are repair buffers on the upper clock nets (``wire`` and ``max_length``),
+the root of clk among them.
+
+.. code-block:: text
+
+   layout: INFO clock_skew_slow 177.5 ps over all, 177.5 ps over registers (485.3 to 662.8 ps), 18.4 ps over macros (516.9 to 535.3 ps, earliest u_ref_quarter_bank1.u_macro/clk)
+   layout: INFO clock_power_slow 20.88 mW of 117.27 mW in all (17.8%), 26.2% of the standard cells' 79.69 mW, from the workload's table ...; tree buffers 10.23 mW, dummy loads 1.89 mW, balancing buffers 8.53 mW, clock gates 0.08 mW, other cells 0.14 mW; the registers' own clock-pin power is not counted
+
+The clock power counts every cell on the clock nets, whose switching power
+includes the register and SRAM clock pins that they charge. It equals the
+clock group of the sign-off power check (20.9 mW). The registers' internal
+power at their own clock pins sits in their rows together with their data
+power and is not counted. The table holds 117.27 mW, and sign-off's total of
+136.5 mW adds 19.2 mW of SRAM power from the specification, against which
+the clock network takes 15.3%. Of the standard cells' 79.69 mW it takes
+26.2%, and the balancing buffers draw almost as much as the tree itself
+(8.53 against 10.23 mW). The default activity of the tree-stage run
+overstates the data power, so its share does not compare with the
+workload's. Its clock cells draw 27.13 mW at SS and 45.58 mW at FF.
+
+The clock line that the checks printed before is kept as it was (422.0 to
+682.2 ps at SS on the routed database). Its range is wider because it is
+not limited to late rising arrivals at these pins. Not checked: clock slew,
+since the functional SDC sets no clock-path limit, and the tree stage on its
+own global routes, the default for a database without SPEF.
