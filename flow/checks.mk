@@ -61,9 +61,16 @@ LAYOUT_SDC  ?= constraints/func.sdc
 LAYOUT_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 LAYOUT_STEPS := cells slow fast
 
-# Arguments: step, database, SDC, output folder
+# A database without SPEF (LAYOUT_SPEF=) is timed on its own global routes, or on placement estimates with
+# LAYOUT_ESTIMATE=placement. The clock power comes from the sign-off run's workload table when it exists, and
+# from report_power with default activity when LAYOUT_POWER is empty.
+LAYOUT_ESTIMATE ?= global_route
+LAYOUT_POWER    ?= $(wildcard build/signoff/full/power/instances.tsv)
+
+# Arguments: step, database, SDC, output folder, further settings
 layout_check = LAYOUT_STEP=$(1) LAYOUT_ODB=$(2) LAYOUT_SDC=$(3) LAYOUT_OUT=$(4) LAYOUT_SPEF=$(LAYOUT_SPEF) \
-  LAYOUT_VIEWS=$(LAYOUT_DIR)/views.txt $(CHECKS_OPENROAD) flow/layout_checks.tcl
+  LAYOUT_ESTIMATE=$(LAYOUT_ESTIMATE) LAYOUT_POWER=$(LAYOUT_POWER) LAYOUT_VIEWS=$(LAYOUT_DIR)/views.txt $(5) \
+  $(CHECKS_OPENROAD) flow/layout_checks.tcl
 
 # Each corner runs in a session of its own. Every step runs, and the target fails if any of them failed.
 layout-checks: $(LAYOUT_DIR)/views.txt
@@ -72,7 +79,9 @@ layout-checks: $(LAYOUT_DIR)/views.txt
 	  grep -h '^layout:' $(LAYOUT_DIR)/$$step.log; \
 	done; exit $$status
 
-# The checks must fail on a missing database and on a clock-path transition limit that the tree cannot meet.
+# The checks must fail on a missing database, on a clock-path transition limit that the tree cannot meet, on
+# registers that get no clock and on a power table of another netlist. The last two share one run, which
+# blocks every clock gate and times on placement estimates.
 layout-checks-fails: $(LAYOUT_DIR)/views.txt
 	@mkdir -p $(LAYOUT_DIR)/tests
 	! $(call layout_check,cells,$(LAYOUT_DIR)/tests/missing.odb,$(LAYOUT_SDC),$(LAYOUT_DIR)/tests) \
@@ -82,6 +91,15 @@ layout-checks-fails: $(LAYOUT_DIR)/views.txt
 	! $(call layout_check,fast,$(LAYOUT_ODB),$(LAYOUT_DIR)/tests/tight.sdc,$(LAYOUT_DIR)/tests) \
 	  > $(LAYOUT_DIR)/tests/tight.log 2>&1
 	grep -q 'layout: FAIL clock_slew_fast' $(LAYOUT_DIR)/tests/tight.log
+	printf 'source $(LAYOUT_SDC)\nset_disable_timing [get_cells -filter "is_clock_gate == 1" *]\n' \
+	  > $(LAYOUT_DIR)/tests/blocked.sdc
+	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nu_absent\tINVx1_ASAP7_75t_L\t0\t0\t0\t1e-6\n' \
+	  > $(LAYOUT_DIR)/tests/foreign.tsv
+	! $(call layout_check,slow,$(LAYOUT_ODB),$(LAYOUT_DIR)/tests/blocked.sdc,$(LAYOUT_DIR)/tests,\
+	  LAYOUT_SPEF= LAYOUT_ESTIMATE=placement LAYOUT_POWER=$(LAYOUT_DIR)/tests/foreign.tsv) \
+	  > $(LAYOUT_DIR)/tests/blocked.log 2>&1
+	grep -q 'layout: FAIL clock_arrival_slow [1-9]' $(LAYOUT_DIR)/tests/blocked.log
+	grep -q 'layout: FAIL .*foreign.tsv does not match' $(LAYOUT_DIR)/tests/blocked.log
 	@grep -h 'layout: FAIL' $(LAYOUT_DIR)/tests/*.log
 	@echo "the layout checks fail as they should"
 
