@@ -51,9 +51,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
 # M5 and M6 straps cross the SRAMs' M4 supply pins and reach up to the core's M7.
+# The core grid's halo is 0.1 um smaller than the rows' halo. The rows above the F banks start at 89.1 um,
+# 4 nm past the 2 um halo, so the ground rail on their lower edge reached into an equal halo and pdngen gave
+# it no M5 via across the banks. That left 50 um of rail between the channels with no feed.
 set halo $::env(MACRO_ROWS_HALO_X)
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_64x256 fakeram7_128x64 fakeram_256x64} \
-  -voltage_domains CORE -halo [list $halo $halo $halo $halo]
+  -voltage_domains CORE -halo [lrepeat 4 [expr {$halo - 0.1}]]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 5.152 -pitch 10.88 -offset 1.5
 add_pdn_connect -grid sram -layers {M4 M5}
