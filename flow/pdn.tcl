@@ -30,6 +30,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.152 -pitch 10.88 -of
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.896 -pitch 10.88 -offset 3.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 2.0
 
+# West edge
+# The pattern starts with VDD at the core's west edge, so the first VSS straps stood 7 um (M5) and 9 um (M7)
+# in, and the edge cells' ground current ran along the M1 and M2 rails to reach them. One VSS strap each on
+# M5 and M7 at the edge, which M6 and M8 then reach too, takes it up directly. This is where VSS is weakest,
+# since its first bump column lies at 75 um.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -nets VSS -number_of_straps 1 -pitch 10.8 -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -nets VSS -number_of_straps 1 -pitch 10.88 -offset 0.5
+
 # M9 straps sit under the bump columns, VDD centred under the first at 25 um from the die's west edge and
 # VSS under the next, so that each 14 um pad lands on a strap of its own net. M9 may be at most 2 um wide,
 # so a strap is five 2 um fingers, 4 um apart, and the pad's three fingers lie on the middle three. pdngen
