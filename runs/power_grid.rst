@@ -1,0 +1,232 @@
+Supply grid and static IR drop
+==============================
+
+The routed database of the ``make signoff`` run at 9e4eea4 failed the
+sign-off ir check on VSS (run again with the feed points of 3d53a54), and
+the IR map failed at 1.25 times the power:
+
+.. code-block:: text
+
+   fail drop/VSS: 3.3111 % (at most 2.4), 23.2 mV at clkbuf_4_11_0_clk_regs (248.94, 89.1)
+   VSS   12      28.66     4.09     FAIL    clkbuf_4_11_0_clk_regs (248.9, 89.1)
+
+The worst point is a BUFx12f of the clock tree in the first row above the F
+banks, at the 4 um gap between F1 and F2. The banks span y = 3.1 to
+87.1 um, so with the 2 um halo the rows start at 89.1 um.
+
+Method
+------
+
+Every figure here comes from that routed database and the power table of
+the same run's full sign-off (136.5 mW). To try a grid, the VDD and VSS
+special wires were deleted, the bump cells and supply block pins were taken
+out while pdngen ran (in the flow they are added after it), flow/pdn.tcl was
+sourced and pdngen run, and the bumps and pins were put back. Signal routing
+stays in place and plays no part in the drop. Rebuilt with the grid script
+of 9e4eea4, the grid equals the routed one shape for shape (100,222 wires
+and vias) and gives the same map figures.
+
+Each database was judged by the IR map (flow/ir_map.tcl as ``make ir-maps``
+runs it, with ``IR_ODB`` and ``IR_POWER`` set) at 1.0 and 1.25 times the
+power, and the final one also by ``signoff run --only ir`` with a copy of
+the configuration whose ``[files] odb`` names it.
+
+Cause
+-----
+
+The ground rail at y = 89.1 um has no M2 to M5 via across the four F banks.
+pdngen cuts the core's straps at the SRAM grid's halo, which ends at
+89.096 um. The rows there start at 89.1 um, 4 nm further out, so the lower
+half of the 18 nm rail lies inside the halo, and pdngen puts no via on it.
+The power rail at 89.37 um is clear of the halo and gets its vias as usual:
+
+.. code-block:: text
+
+   VSS rail y = 89.1 um    M2-M5 stacks at x = 202.33, 223.93, 274.14 um, none between
+   VDD rail y = 89.37 um   M2-M5 stacks every 10.8 um from 207.73 to 294.13 um
+   VSS M5 over the rows    starts at y = 89.617 um (VDD at 89.347 um)
+
+Between the channel stacks at 223.9 and 274.1 um, the row's ground current
+runs along the M1 and M2 rails alone. At the kit's 1.268 and 0.832 ohm/sq,
+two 18 nm rails give 27.9 ohm/um, or 1.4 kohm over the 50 um span. The row
+draws 61.1 uW there, 25.9 uW of it in clkbuf_4_11_0_clk_regs at the middle.
+The sign-off voltage table traces the resulting parabola along the rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - 225.0
+     - 231.7
+     - 240.0
+     - 246.3
+     - 249.5
+     - 258.0
+     - 264.2
+     - 273.1
+   * - VSS (mV)
+     - 7.5
+     - 13.9
+     - 20.4
+     - 22.7
+     - 22.6
+     - 16.5
+     - 12.0
+     - 4.8
+
+The M8 and M9 change did not move the worst point. The grid of 221d996's
+parent (12 um M9 straps, 1.6 um M8) on the same database gives VSS 4.16%
+(29.13 mV) at 1.25 times at the same buffer, and VDD 2.90%. On the first
+routed database (67ef533) the worst point was on the west edge. That
+database came before the fixed outline of 0dd4d21 and had another placement
+and clock tree. Whether its rows above the F banks had the same unfed rail
+was not checked.
+
+Once the F rail is fed, the west edge is the worst VSS region. The first VSS
+bump column is at 75 um, and the M5 and M7 patterns start with VDD at the
+core's edge, so the first VSS straps stood at 7.9 um (M5) and 9.5 um (M7).
+VSS M6 and M8 also stopped there.
+
+Fix
+---
+
+- The SRAM grid's halo, which sets where the core grid stops, is 0.1 um
+  smaller than the rows' halo (928c17e). The VSS M5 straps over the F rows
+  now reach down to 89.077 um and put seven via stacks on the rail. The
+  same change puts four stacks on the ground rail at 113.4 um below the H
+  banks, which had the same gap under a lighter load.
+- One VSS strap on M5 (0.12 um) and one on M7 (0.544 um) stand at the
+  core's west edge, 0.5 um in (9822caf). VSS M6 and M8 now start at
+  1.254 um.
+
+The bump plan, the feed points and the M8 and M9 mesh are unchanged.
+flow/bump_sources.py writes the same 840 points from the new grid, so
+signoff/lhotse_hme.power.toml stands. The committed script, run on the same
+build's floorplan database with flow/pdn_post.tcl, draws the same grid as
+the trial, and both nets pass check_power_grid.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - check
+     - power
+     - VDD
+     - VSS
+   * - 9e4eea4
+     - sign-off ir
+     - 1.0 times
+     - 2.23% (15.6 mV), u_cur_bank0.u_macro (99.1, 188.6)
+     - 3.31% (23.2 mV), clkbuf_4_11_0_clk_regs (248.9, 89.1)
+   * - 9e4eea4
+     - IR map
+     - 1.0 times
+     - 2.13% (14.88 mV), u_cur_bank0.u_macro (99.1, 188.6)
+     - 3.28% (22.93 mV), clkbuf_4_11_0_clk_regs (248.9, 89.1)
+   * - 9e4eea4
+     - IR map
+     - 1.25 times
+     - 2.66% (18.60 mV), u_cur_bank0.u_macro (99.1, 188.6)
+     - 4.09% (28.66 mV), clkbuf_4_11_0_clk_regs (248.9, 89.1)
+   * - 9822caf
+     - sign-off ir
+     - 1.0 times
+     - 2.23% (15.6 mV), u_cur_bank0.u_macro (99.1, 188.6)
+     - 2.27% (15.9 mV), u_cur_bank0.u_macro (99.1, 188.3)
+   * - 9822caf
+     - IR map
+     - 1.0 times
+     - 2.13% (14.88 mV), u_cur_bank0.u_macro (99.1, 188.6)
+     - 2.17% (15.17 mV), u_cur_bank0.u_macro (99.1, 188.3)
+   * - 9822caf
+     - IR map
+     - 1.25 times
+     - 2.66% (18.60 mV), u_cur_bank0.u_macro (99.1, 188.6)
+     - 2.71% (18.97 mV), u_cur_bank0.u_macro (99.1, 188.3)
+
+The limits are 2.4% at 1.0 times (sign-off) and 3% at 1.25 times (map).
+
+.. code-block:: text
+
+   drop/VDD: 2.2264 % (at most 2.4), 15.6 mV at u_cur_bank0.u_macro (99.132, 188.64)
+   drop/VSS: 2.27 % (at most 2.4), 15.9 mV at u_cur_bank0.u_macro (99.132, 188.256)
+
+After the fix, the sign-off run puts the F row at 9.3 mV and the west
+region at 15.4 mV, at (15.9, 133.4) um. Both rails are now worst at the pins of the
+current-block bank u_cur_bank0 on the north edge. The ir check still failed
+on that run, only because nothing failed under the pending ir row, which
+holds for the routed database of 9e4eea4 until a database with the new grid
+replaces it.
+
+Grids that were tried, IR map at 1.25 times, VSS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VSS
+     - worst point
+   * - halo only (928c17e)
+     - 2.94% (20.58 mV)
+     - west edge (2.4, 134.5)
+   * - halo, VSS M7 at the edge
+     - 2.86% (19.99 mV)
+     - west edge (2.4, 134.5)
+   * - halo, VSS M5 at the edge
+     - 2.72% (19.07 mV)
+     - west region (15.9, 133.4)
+   * - halo, VSS M5 and M7 at the edge (9822caf)
+     - 2.71% (18.97 mV)
+     - u_cur_bank0 (99.1, 188.3), west region at 18.19 mV
+   * - halo, M5 pattern starting with VSS
+     - 2.97% (20.80 mV)
+     - west region (18.2, 133.4)
+   * - halo, M5 and M7 patterns starting with VSS
+     - 3.19% (22.32 mV)
+     - u_cur_bank1 (125.9, 188.3)
+   * - halo, VSS M7 at the edge, M8 1.0 um apart
+     - 2.81% (19.70 mV)
+     - west edge (2.4, 134.5)
+   * - 9822caf with M8 1.0 um apart
+     - 2.64% (18.48 mV)
+     - u_cur_bank0 (99.1, 188.3)
+
+Starting the patterns with VSS moves the VSS straps away from hot cells
+and macros as often as toward them. M8 at its minimum spacing of 1.0 um
+gains about 0.5 mV and was left out to keep the M8 spacing of the grid that
+passed drc.
+
+Routing cost
+------------
+
+No strap was added over the SAD arrays. The new metal is:
+
+- the VSS M5 strap at x = 1.47 to 1.59 um, about five M5 tracks
+- the VSS M7 strap at x = 1.25 to 1.80 um, about eleven M7 tracks
+- 18 VSS M6 straps extended from 7.87 um to 1.25 um at the west edge
+- 372 M2 to M5 via stacks on the ground rails at x = 1.53 um, and 11 more
+  where the core's VSS M5 straps now reach the rails beside the SRAMs
+- seven VSS M5 straps over the F rows, longer by 0.54 um
+
+The west edge holds the 411 input pins on M4 at a 0.336 um pitch. Of these,
+89 lie within 0.06 um of a ground rail, so the M4 landing of a new via stack
+stands on their track 1.3 um inside the edge. The VDD stacks at 2.5 um
+already do the same to 92 pins. Against the signal routes of the 9e4eea4
+database, the new metal touches 92 M3 segments (74 nets), 59 M4 segments
+(50 nets) and 17 M5 segments (11 nets), and nothing on M6 or M7. These nets
+must take other tracks when the design is routed on the new grid.
+
+Not checked
+-----------
+
+- Routing on the new grid. No placement, routing, drc or lvs has run with
+  it, so the M3 and M4 detours at the west-edge pins and the spacing of the
+  new straps to the macros' halos are unproven.
+- The figures rest on the 9e4eea4 placement and clock tree. The next build
+  will move cells, so its own drop analysis must confirm them.
+- The VSS margin at the workload's power is 0.13 points (0.9 mV) at
+  u_cur_bank0, and the VDD margin is 0.17 points at the same bank. The
+  SRAM power is the specification's figure, not a measured one.
