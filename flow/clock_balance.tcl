@@ -143,6 +143,11 @@ set target [lindex $means [expr {int(0.95 * [llength $means])}]]
 puts [format "clock balance: %d leaves, mean arrival %.0f to %.0f ps, target %.0f ps" \
   [llength $means] [lindex $means 0] [lindex $means end] $target]
 
+# The F and H macros (256x128) are clocked this much ahead of the registers. A full-level read runs from
+# the macro's clock to a region register in one cycle, and with the macro clock balanced to the registers'
+# target the read missed by 30.6 ps. The offset costs the same time on the paths into the macros.
+set macro_early 50.0
+
 # One BUFx4 stage with a short wire takes about 25 ps at the slow corner. Counts round down, so each pass
 # approaches the target from below.
 set step 25.0
@@ -175,18 +180,24 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   set removed 0
   dict for {net_name mean} $leaves {
     set net [$block findNet $net_name]
-    if {$pass > 1 && $mean - $target >= $step} {
-      set count [expr {int(($mean - $target) / $step + 0.3)}]
+    set leaf_target $target
+    foreach pin [dict get $::leaf_pins $net_name] {
+      if {[[[$pin getInst] getMaster] getName] eq "fakeram_256x128"} {
+        set leaf_target [expr {$target - $macro_early}]
+      }
+    }
+    if {$pass > 1 && $mean - $leaf_target >= $step} {
+      set count [expr {int(($mean - $leaf_target) / $step + 0.3)}]
       for {set i 0} {$i < $count && [remove_balance_stage $net]} {incr i} {
         incr removed
       }
       continue
     }
-    if {$target - $mean < $::balance_tolerance} continue
+    if {$leaf_target - $mean < $::balance_tolerance} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     lassign [[$driver getInst] getLocation] x y
-    set count [expr {max(1, int(($target - $mean) / $step + 0.3))}]
+    set count [expr {max(1, int(($leaf_target - $mean) / $step + 0.3))}]
     add_balance_buffers $count [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       [dict get $::leaf_pins $net_name]
   }

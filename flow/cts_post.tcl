@@ -144,6 +144,7 @@ source $::env(FLOW_SDC)
 estimate_parasitics -placement
 source flow/clock_balance.tcl
 detailed_placement
+source flow/scan_stitch.tcl
 
 # TIMING REPAIR
 # The HB delay cells are freed for hold repair alone; the macro inputs need several buffers' worth of delay.

@@ -19,6 +19,23 @@ if {[catch {repair_timing_helper -hold -max_buffer_percent 0.5} message]} {
   puts "global route: hold repair stopped: $message"
 }
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# Ends still short of the hold margin, by name, so that the record can trace each to its cause.
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# SETUP AFTER HOLD REPAIR
+# On the global routes of 247d1f5, setup fell from -22.5 ps to -133.9 ps across hold repair, yet only 11 of
+# the 200 worst paths held a hold buffer afterwards: legalization around the new buffers and the rerouted
+# nets took the rest. A second round resizes and swaps threshold voltages only, under the same hold margin,
+# and adds no cell.
+report_tns
+report_wns
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 5 \
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -1,5 +1,4 @@
 # GLOBAL ROUTE
-export PRE_GLOBAL_ROUTE_TCL  = flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/global_route_post.tcl
 
 # FINAL REPORT

@@ -1,39 +1,67 @@
 # SCAN STITCHING
-# The scan flops are cut into 16 horizontal bands of equal count. Chain 0 takes the northmost band, as
-# scan_in[0] and scan_out[0] are the northmost pins of their buses. Each chain runs west to east through
-# columns 4 um wide, down one column and up the next. SDFH has only QN, so every chain inverts at each flop.
+# The chains are stitched after the clock tree, by clock group first and place second, so that a shift path
+# leaves its group only where a chain passes from one group to the next. The groups are the nets at the
+# registers' clock pins. Ordered by the group's middle from north to south, the flops are cut into 16 bands
+# of equal count, and each chain runs west to east through the groups of its band. Chain 0 takes the
+# northmost band, as scan_in[0] and scan_out[0] are the northmost pins of their buses. SDFH has only QN, so
+# every chain inverts at each flop.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 16
-set column_width [expr {4.0 * $dbu}]
 
-set flops {}
+set members [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+      error "scan: [$inst getName] has no clock"
+    }
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    dict lappend members [$clock_net getName] [list $inst $x $y]
   }
 }
-set flop_count [llength $flops]
+
+set groups {}
+set flop_count 0
+dict for {net flops} $members {
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    incr sum_x [lindex $flop 1]
+    incr sum_y [lindex $flop 2]
+  }
+  set count [llength $flops]
+  lappend groups [list $net [expr {$sum_x / $count}] [expr {$sum_y / $count}] [lsort -integer -index 1 $flops]]
+  incr flop_count $count
+}
 if {$flop_count < $chain_count} {
   error "scan: only $flop_count scan flops"
 }
 
 # BANDS
-set flops [lsort -integer -decreasing -index 2 $flops]
+set ordered {}
+foreach group [lsort -integer -decreasing -index 2 $groups] {
+  lassign $group net group_x group_y flops
+  foreach flop $flops {
+    lappend ordered [list [lindex $flop 0] $net $group_x [lindex $flop 1]]
+  }
+}
 set chains {}
+set crossings 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $flop_count / $chain_count}]
   set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
-  set ordered {}
-  foreach flop [lrange $flops $first $last] {
-    lassign $flop inst x y
-    set column [expr {int($x / $column_width)}]
-    set rank [expr {$column % 2 ? $y : -$y}]
-    lappend ordered [list $inst $column $rank $x]
+  set band [lsort -integer -index 2 [lrange $ordered $first $last]]
+  set previous_net ""
+  foreach flop $band {
+    if {$previous_net ne "" && [lindex $flop 1] ne $previous_net} {
+      incr crossings
+    }
+    set previous_net [lindex $flop 1]
   }
-  lappend chains [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $ordered]] { lindex $flop 0 }]
+  lappend chains [lmap flop $band { lindex $flop 0 }]
 }
+puts "scan: [llength $groups] clock groups, $crossings shift paths between groups"
 
 # The synchronizer's first stage may not end a chain, since its QN would then reach scan_out directly.
 set sync_first [$block findInst u_reset_sync.stage_first\$_DFF_P_]
@@ -99,3 +127,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 puts "scan: $flop_count flops stitched into $chain_count chains"
+
+# SCAN PORT BUFFERS
+# Each scan port gets its port buffer at the pin now that the chains reach it, so that hold repair works on
+# an ordinary net. Left on the port net, the first register of a chain held hold repair after the tree for
+# 1,800 passes without a gain.
+# The chains were joined in the database, so the parasitics are estimated again before buffers go in.
+estimate_parasitics -placement
+set buffer_width [[[ord::get_db] findMaster BUFx4_ASAP7_75t_L] getWidth]
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  if {[string match {scan_out*} $name]} {
+    set location [list [expr {([$pin_box xMin] - $buffer_width) / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_ports $name] -location $location \
+      -buffer_name scan_port_buffer
+  } elseif {[string match {scan_in*} $name]} {
+    set location [list [expr {[$pin_box xMax] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $name] -location $location \
+      -buffer_name scan_port_buffer
+  }
+}
+detailed_placement
