@@ -27,10 +27,10 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 # SETUP AFTER HOLD REPAIR
-# On the global routes of 247d1f5, setup fell from -22.5 ps to -133.9 ps across hold repair, yet only 11 of
-# the 200 worst paths held a hold buffer afterwards: legalization around the new buffers and the rerouted
-# nets took the rest. A second round resizes and swaps threshold voltages only, under the same hold margin,
-# and adds no cell.
+# On the global routes of 247d1f5, setup fell from -22.5 ps to -133.9 ps across hold repair. Routed afresh,
+# that database had hold buffers on 11 of its 200 worst setup paths, all into the write data of F bank 0,
+# so most of the loss came from legalization around the new buffers and from rerouted nets. A second round
+# resizes and swaps threshold voltages only, under the same hold margin, and adds no cell.
 report_tns
 report_wns
 global_route -start_incremental

@@ -412,3 +412,89 @@ The clock line that the checks printed before is kept as it was (422.0 to
 not limited to late rising arrivals at these pins. Not checked: clock slew,
 since the functional SDC sets no clock-path limit, and the tree stage on its
 own global routes, the default for a database without SPEF.
+
+Clock gates copied into register groups
+---------------------------------------
+
+The tree of 6aea6f1 still gave each of the 115 clock gates a subtree of its
+own, sized by its register group (20 to 1,152 registers spread over a
+unit). Those subtrees ended 200 ps apart, and the balancing made them up with
+4,186 buffers. On the tree stage the registers spread over 119.0 ps at SS
+and 146.6 ps at FF, and the hold repair after the tree spent its whole bound
+of 3,193 buffers and left -33.7 ps.
+
+We now copy each gate into compact groups before the tree is built
+(flow/cts_pre.tcl of 267c287). A gate's registers are halved across the
+longer side until a group holds at most 32 registers within 30 um, and each
+group gets a copy of the gate at its middle, on the same enable, test enable
+and clock. The 115 gates became 1,497, each one leaf deep. Copies spread an
+enable to up to 150 gates, and unbuffered such nets had a slew of 1.6 ns at
+the gates (the first trial ended setup repair at -120.9 ps on gate enables),
+so the nets are repaired before the tree is built. Three other changes went
+into the same run:
+
+- The F and H macros are balanced to 50 ps ahead of the registers, for the
+  one-cycle full-level read (flow/clock_balance.tcl).
+- The chains are stitched after the tree, by clock group first and place
+  second (flow/scan_stitch.tcl). A chain passes from one group to the next
+  3,493 times in all, one crossing per group.
+- The scan port buffers go in with the chains. Left on the port net, the
+  first register of chain 15 held the hold repair after the tree for 1,800
+  passes without a gain in the first trial.
+
+Both runs below start from the placement of build3 (netlist of 30dcc18) and
+were measured with `make layout-checks` with placement estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - 6aea6f1
+     - 267c287
+   * - register insertion at SS (min, mean, max)
+     - 578.4, 632.4, 697.3 ps
+     - 531.5, 564.0 (with macros), 611.8 ps
+   * - register skew at SS and FF
+     - 119.0 and 146.6 ps
+     - 80.4 and 91.7 ps
+   * - macro arrivals at SS
+     - 613.2 to 677.8 ps
+     - 527.1 (H bank 0) to 624.2 ps (Q bank 1)
+   * - tree, dummy and balancing buffers, gates
+     - 4,606, 3,161, 4,186, 116
+     - 5,420, 1,693, 3,142, 1,497
+   * - direct shift links between clock nets
+     - 11,352 of 19,480
+     - 920 of 23,740
+   * - setup after repair
+     - -25.8 ps, TNS -3.3 ns
+     - -32.1 ps, TNS -1.26 ns
+   * - hold after repair (bound 3,193 buffers)
+     - -33.7 ps
+     - +8.6 ps, every end met
+
+.. code-block:: text
+
+   cts: 115 clock gates, 1382 copies for compact register groups
+   clock balance: 3511 leaves, mean arrival 335 to 522 ps, target 501 ps
+   clock balance: 3143 buffers, leaf means now 458 to 525 ps
+   scan: 3499 clock groups, 3493 shift paths between groups
+   [INFO RSZ-0032] Inserted 3193 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+   worst slack min 8.59
+
+Hold repair still reached its bound, because it works to a margin of 20 ps.
+Every end was met after 1,000 passes, and the rest went around one end, the
+write data of H bank 0 (``u_ref_half_bank0.u_macro/wd_in[115]``, +8.6 ps).
+That bank is now clocked early, so the setup at its inputs is short, and
+repair finds no buffer that keeps both. The end meets hold without margin.
+
+Insertion is still well above the working aim of 350 ps, and the balancing
+still adds 3,142 buffers. The registers' target is set by the latest 5% of
+the leaves, which are far from the root at the middle of the core (the west
+input buffers and the east edge), and the port is on the west edge, so the
+root alone costs about 100 ps at SS. Quarter bank 1 came out latest of all
+(624.2 ps). The latch of every gate copy adds 1.8 of the 28.8 mW of clock
+power at SS (default activity). The database of this run is an
+experiment on the older netlist and was not routed. The same scripts build
+the tree of the next build.
