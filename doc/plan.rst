@@ -642,33 +642,42 @@ frequency on the same tree.
 
 Clock gates sit behind ``hme_clock_gate`` (an ICG cell), one per stage and
 register group, with the test enable on ``scan_en`` so that every register
-shifts. Full scan uses 16 chains of equal length, stitched by placement from
-west to east, and no chain ends on the synchronizer's first stage.
+shifts. Full scan uses 16 chains of equal length, stitched after the clock
+tree by clock group and then from west to east, and no chain ends on the
+synchronizer's first stage.
 
 Scan and clock tree
 ~~~~~~~~~~~~~~~~~~~
 
 Every flip-flop is a scan flop (SDFH, which has only QN, so a chain inverts
-at each flop). The chains are stitched after detailed placement and before
-the clock tree. The scan flops are cut into 16 horizontal bands of equal
-count, and chain k takes band k from the north, since ``scan_in[k]`` and
-``scan_out[k]`` are placed in that order. Within a band the chain runs west to
-east through columns 4 um wide, down one and up the next. Chains hold 1,886 or
-1,887 flops.
+at each flop). The chains are stitched after the clock tree, by clock group
+first and place second, so that a shift path leaves its clock group only
+where the chain passes to the next group. The groups (the nets at the
+registers' clock pins) are ordered by their middle from north to south and
+cut into 16 bands of equal flop count, and chain k takes band k from the
+north, since ``scan_in[k]`` and ``scan_out[k]`` are placed in that order.
+Within a band the chain runs west to east from group to group. Chains hold
+1,886 or 1,887 flops, and every scan port gets a BUFx4 at its pin.
+
+Before the tree is built, each clock gate is copied into compact register
+groups of at most 32 registers within 30 um, each copy at its group's middle
+and on the gate's enable, test enable and clock, so that every gated subtree
+is one leaf deep. The enables, which now reach up to 150 gate copies, are
+repaired before the tree.
 
 The tree is built with LVT buffers (x4, x8 and x12) and is estimated on M5,
-whose resistance per micron is a third of the platform's clock default. Most
-registers sit behind about 115 clock gates. The tree builder handles the gates
-as a separate tree and balances it against the free registers only as a
-whole, which left the leaves' mean arrivals spread from 338 to 564 ps at the
-slow corner. We therefore remove the builder's own latency buffers and add
-chains of BUFx4 ahead of each clock gate whose registers all arrive early,
-and then on each leaf that still does, up to the 95th percentile of the
-leaf means. The macros leave the clock net while the tree is built. Each
-then gets a BUFx8 of its own at its clock pin, fed from the net that feeds the
-register leaf nearest it, and the balancing brings it to the registers'
-arrival, so that it is clocked with the registers that talk to it. Hold repair may use the HB delay cells;
-nothing else does.
+whose resistance per micron is a third of the platform's clock default. The
+tree builder balances the gates' subtrees against the free registers only
+coarsely, so we remove its own latency buffers and add chains of BUFx4 ahead
+of each clock gate whose registers all arrive early, and then on each leaf
+that still does, up to the 95th percentile of the leaf means. The macros
+leave the clock net while the tree is built. Each then gets a BUFx8 of its
+own at its clock pin, fed from the net that feeds the register leaf nearest
+it. The balancing brings the Q, C and R macros to the registers' arrival and
+the F and H macros (256x128) to 50 ps before it, because a full-level read
+runs from the macro's clock to a region register in one cycle. The offset
+costs the same 50 ps on the paths into those macros and gives it to their
+hold. Hold repair may use the HB delay cells; nothing else does.
 
 Repair and ECO
 ~~~~~~~~~~~~~~

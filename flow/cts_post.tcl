@@ -146,6 +146,29 @@ source flow/clock_balance.tcl
 detailed_placement
 source flow/scan_stitch.tcl
 
+# SCAN PORT BUFFERS
+# Each scan port gets its port buffer at the pin now that the chains reach it, so that hold repair works on
+# an ordinary net. Left on the port net, the first register of a chain held hold repair after the tree for
+# 1,800 passes without a gain. The chains were joined in the database, so the parasitics are estimated
+# again before the buffers go in.
+estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+set buffer_width [[[ord::get_db] findMaster BUFx4_ASAP7_75t_L] getWidth]
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  if {[string match {scan_out*} $name]} {
+    set location [list [expr {([$pin_box xMin] - $buffer_width) / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_ports $name] -location $location \
+      -buffer_name scan_port_buffer
+  } elseif {[string match {scan_in*} $name]} {
+    set location [list [expr {[$pin_box xMax] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $name] -location $location \
+      -buffer_name scan_port_buffer
+  }
+}
+detailed_placement
+
 # TIMING REPAIR
 # The HB delay cells are freed for hold repair alone; the macro inputs need several buffers' worth of delay.
 estimate_parasitics -placement

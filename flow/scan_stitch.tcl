@@ -6,7 +6,6 @@
 # northmost band, as scan_in[0] and scan_out[0] are the northmost pins of their buses. SDFH has only QN, so
 # every chain inverts at each flop.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set chain_count 16
 
 set members [dict create]
@@ -127,25 +126,3 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 puts "scan: $flop_count flops stitched into $chain_count chains"
-
-# SCAN PORT BUFFERS
-# Each scan port gets its port buffer at the pin now that the chains reach it, so that hold repair works on
-# an ordinary net. Left on the port net, the first register of a chain held hold repair after the tree for
-# 1,800 passes without a gain.
-# The chains were joined in the database, so the parasitics are estimated again before buffers go in.
-estimate_parasitics -placement
-set buffer_width [[[ord::get_db] findMaster BUFx4_ASAP7_75t_L] getWidth]
-foreach port [$block getBTerms] {
-  set name [$port getName]
-  set pin_box [[lindex [$port getBPins] 0] getBBox]
-  if {[string match {scan_out*} $name]} {
-    set location [list [expr {([$pin_box xMin] - $buffer_width) / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_ports $name] -location $location \
-      -buffer_name scan_port_buffer
-  } elseif {[string match {scan_in*} $name]} {
-    set location [list [expr {[$pin_box xMax] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $name] -location $location \
-      -buffer_name scan_port_buffer
-  }
-}
-detailed_placement
