@@ -77,3 +77,63 @@ testbench's README).
      - serious
      - Beat 16 of a packet is taken only at the grid phase at which the block starts, so it is always the last input beat and the latency is always 312.
      - every bench run checks the latency of every result; ``test=stalls`` varies the input timing
+
+Review of the first full pass
+-----------------------------
+
+The records of the first routed build (9e4eea4) were then read against the
+requirements: the sign-off run, the clock-tree, global-route and ECO
+records, the pending list, the floorplan and grid scripts and the layout
+pictures. No flow was run for that review. Its findings follow, each with
+what was done and the run that measures it. A row whose last column names a
+miss is still open and stands in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The clock tree spent more than half the period. Register and macro clock pins were reached 485 to 663 ps after the port at SS, behind about 4,200 balancing buffers, because each of the 115 clock gates had a subtree sized by its group and the subtrees ended up to 200 ps apart. The tree drew 20.9 of the 117.3 mW of the cells, and the worst VSS point sat at a tree buffer.
+     - serious
+     - Each gate is copied into compact groups of at most 32 registers within 30 um before the tree is built (1,497 gates), and the enables are repaired first. Register skew at the tree stage fell from 119.0 to 80.4 ps at SS and from 146.6 to 91.7 ps at FF, and mean insertion from 632 to 564 ps. Insertion is still over the working aim of 350 ps, with 3,142 balancing buffers, because the latest leaves lie far from a root at the middle of the core.
+     - clock figures of ``make layout-checks`` (runs/clock_tree.rst, "Clock gates copied into register groups"); sign-off clocks and slack
+   * - C2
+     - Chains stitched by place before the tree joined registers of different leaves, and scan inputs led the hold misses at every corner.
+     - serious
+     - Chains are stitched after the tree, by clock group first and place second, 16 equal chains west to east, with their port buffers. Direct shift links between clock nets fell from 11,352 of 19,480 to 920 of 23,740.
+     - the stitching report of the tree stage and the link count in runs/clock_tree.rst; sign-off hold
+   * - C3
+     - VSS dropped 3.31% against 2.4% at a tree buffer between the F bank pairs.
+     - serious
+     - The cause was a VSS rail on the first row above the F banks with no via to M5 over 50 um, because the SRAM grid's halo covered half of it. The SRAM halo is now 0.1 um smaller than the rows', and the west edge gets one more VSS strap on M5 and M7. With the grid rebuilt on the routed database of 9e4eea4, sign-off gives VSS 2.27% and VDD 2.23%, and the IR map at 1.25 times 2.71% and 2.66%. Not yet routed.
+     - runs/power_grid.rst; sign-off ir and ``make ir-maps`` on the next routed database
+   * - C4
+     - The one-cycle F read missed by 30.6 ps at SS.
+     - serious
+     - On the worst path the F macro's clock came 82 ps after the region register's, behind four balancing buffers, and the read also held about 380 ps of wire at the macro output and at one buffered net. The F and H macros are now balanced to 50 ps before the registers. The wire is not yet mended.
+     - sign-off slack at SS on the next routed database
+   * - C5
+     - Bits of the half-level bounds were constant and had no reset, so 31 next states of the netlist differed from the RTL.
+     - serious
+     - Only bits 6 to 3 of the bounds are stored (5a53f59).
+     - sign-off rtl on the next full run
+   * - C6
+     - s_ref_tready was unknown after reset in the four-state simulation of the mapped netlist, through the strip beat counter.
+     - serious
+     - The counter's next state passes through kit AND cells with the inverted reset (``hme_reset_gate``), so the reset is the last gate after mapping (e31eea7). The check is unchanged.
+     - ``make gate-xcheck`` on the next final netlist
+   * - C7
+     - On the global routes hold repair took setup from -22.5 to -133.9 ps.
+     - serious
+     - Routed afresh, that database had hold buffers on 11 of its 200 worst setup paths, all into the write data of F bank 0, and the rest of the loss came from legalization and rerouting after the buffers went in. The new tree meets hold at the tree stage, and the global-route stage ends with a resizing and flavour round under the hold margin that adds no cell.
+     - the global-route record of the next build; sign-off slack
+   * - C8
+     - Hold repair ran to its buffer bound around one end.
+     - minor
+     - The ends were the first register of a chain on an unbuffered scan port (now buffered with the chain) and, on the new tree, the write data of H bank 0, which meets hold at +8.6 ps but not the repair margin of 20 ps without losing setup. Each log now lists the ends left under the margin.
+     - the repair logs of the tree and global-route stages
