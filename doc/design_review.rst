@@ -115,7 +115,7 @@ miss is still open and stands in signoff/pending.
    * - C4
      - The one-cycle F read missed by 30.6 ps at SS.
      - serious
-     - On the worst path the F macro's clock came 82 ps after the region register's, behind four balancing buffers, and the read also held about 380 ps of wire at the macro output and at one buffered net. The F and H macros are now balanced to 50 ps before the registers. The wire is not yet mended.
+     - On the worst path the F macro's clock came 82 ps after the region register's, behind four balancing buffers, and the read also held about 330 ps of wire delay at the macro output and after one buffer. The F and H macros are now balanced to 50 ps before the registers. The wire is not yet mended.
      - sign-off slack at SS on the next routed database
    * - C5
      - Bits of the half-level bounds were constant and had no reset, so 31 next states of the netlist differed from the RTL.
