@@ -244,3 +244,23 @@ the placed database of 72f9bc2.
      - n/r
      - 23 slew violations
      - global_route.rst
+   * - clock gates copied into register groups, chains stitched by group
+     - 267c287 on the placement of build3 (netlist of 30dcc18)
+     - clock tree with setup and hold repair
+     - -32.1
+     - -1.3
+     - +8.6 (3,193 hold buffers, bound)
+     - n/r
+     - n/r
+     - register skew 80.4 ps SS, 91.7 ps FF (was 119.0, 146.6)
+     - clock_tree.rst
+   * - next build, new RTL and clock tree (grid before 928c17e)
+     - e31eea7 RTL with the tree scripts of 267c287
+     - clock tree with setup and hold repair
+     - -24.7
+     - -2.1
+     - -0.6 (3,141 hold buffers, bound)
+     - n/r
+     - n/r
+     - n/r
+     - clock_tree.rst
