@@ -38,6 +38,7 @@ if {$driven} {
 }
 
 # TIMING MODEL
+set mode $::env(HANDOFF_MODE)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $::env(HANDOFF_LIB)
+write_timing_model -library_name $::env(DESIGN_NAME)_${mode}_$corner -cell_name $::env(DESIGN_NAME) $::env(HANDOFF_LIB)
