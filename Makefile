@@ -77,8 +77,12 @@ ci:
 # Every stage from the checkout to GDS, the sign-off command on the result, the project's own checks on the
 # final netlist and layout, and the hand-off views. Every step runs; the target fails if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The hand-off views are built first, because the sign-off run compares them with the committed ones in
+# handoff/. The IR report is made from that run's power table by ir-maps, so it is copied last. On its own,
+# signoff-full compares whatever build/handoff holds, so run make handoff-views first after a new database.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := signoff-full gate-scan gate-xcheck gate-mbist ir-maps layout-checks layout-picture handoff
+SIGNOFF_STEPS := handoff-views signoff-full gate-scan gate-xcheck gate-mbist ir-maps layout-checks layout-picture \
+                 handoff-ir handoff-readme
 
 signoff-full: $(FLOW_STAMPS)/final.done
 	signoff run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/full
