@@ -75,18 +75,23 @@ handoff-lib-slow: handoff-lib-func-slow handoff-lib-shift-slow
 handoff-lib-typ: handoff-lib-func-typ handoff-lib-shift-typ
 handoff-lib-fast: handoff-lib-func-fast handoff-lib-shift-fast
 
-# The stem is MODE-CORNER, and the file is lhotse_hme_MODE_CORNER.lib.
+# The stem is MODE-CORNER, and the file is lhotse_hme_MODE_CORNER.lib. A model without an arc on a port that
+# its mode times is removed.
+handoff_model = $(HANDOFF_DIR)/lib/lhotse_hme_$(subst -,_,$*).lib
+
 $(HANDOFF_MODELS:%=handoff-lib-%): handoff-lib-%: $(if $(filter spef,$(HANDOFF_PARASITICS)),handoff-spef)
 	@case "$(HANDOFF_PARASITICS)" in spef|estimate) ;; \
 	  *) echo "handoff: HANDOFF_PARASITICS is spef or estimate, not $(HANDOFF_PARASITICS)"; exit 1;; esac
 	$(call handoff_need,$(HANDOFF_ODB),make final writes it)
 	@mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_LOGS)
-	rm -f $(HANDOFF_DIR)/lib/lhotse_hme_$(subst -,_,$*).lib
+	rm -f $(handoff_model)
 	$(HANDOFF_RUN) RUN_SCRIPT=flow/handoff_lib.tcl RUN_LOG_NAME_STEM=lib_$(subst -,_,$*) \
 	  HANDOFF_MODE=$(firstword $(subst -, ,$*)) HANDOFF_CORNER=$(lastword $(subst -, ,$*)) \
 	  HANDOFF_SDC=constraints/$(firstword $(subst -, ,$*)).sdc HANDOFF_APPLIED_SDC=$(HANDOFF_LOGS)/lib_$(subst -,_,$*).sdc \
-	  HANDOFF_SPEF=$(if $(filter spef,$(HANDOFF_PARASITICS)),$(HANDOFF_SPEF)) HANDOFF_LIB=$(HANDOFF_DIR)/lib/lhotse_hme_$(subst -,_,$*).lib
-	$(call handoff_notice,$(HANDOFF_DIR)/lib/lhotse_hme_$(subst -,_,$*).lib,flow/handoff_lib.tcl (make $@))
+	  HANDOFF_LIB_COPIES=$(HANDOFF_LOGS)/lib_$(subst -,_,$*)_kit \
+	  HANDOFF_SPEF=$(if $(filter spef,$(HANDOFF_PARASITICS)),$(HANDOFF_SPEF)) HANDOFF_LIB=$(handoff_model)
+	$(FLOW_PYTHON) flow/handoff_arcs.py $(handoff_model) $(firstword $(subst -, ,$*)) || { rm -f $(handoff_model); exit 1; }
+	$(call handoff_notice,$(handoff_model),flow/handoff_lib.tcl (make $@))
 
 handoff-sdc:
 	rm -rf $(HANDOFF_DIR)/sdc

@@ -153,6 +153,14 @@ and ``scan_en`` low) and the shift models with shift.sdc (``scan_clk`` at
 10 ns on ``clk``, ``test_mode`` and ``scan_en`` high). Capture mode has the
 functional clock and port budgets and has no model of its own.
 
+The kit's clock gates condition their CLK to GCLK fall arc on
+``(ENA) + (!ENA * SE)``. While ``scan_en`` is held at 1, OpenSTA then takes no
+clock through a gate, so every session reads the sequential libraries from
+copies without that condition. Each model must then have arcs to or from
+``clk`` on every port that its mode times (flow/handoff_arcs.py), the
+streams, results and readback in func and the scan ports in shift, or it is
+removed. ``m_cfg_data[23:21]`` are tied to 0 and have none.
+
 The kit's extraction rules hold one process corner, so the one SPEF file
 serves all three corners.
 

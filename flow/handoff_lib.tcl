@@ -3,7 +3,27 @@
 set corner $::env(HANDOFF_CORNER)
 set kit_libs [dict get {slow WC_NLDM_LIB_FILES typ TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+# The kit's clock gates condition their CLK to GCLK fall arc on (ENA) + (!ENA * SE). With scan_en held at 1
+# in shift mode, OpenSTA then takes no clock through any gate, and the shift models came out without a scan
+# arc. Each sequential library is read from a copy without that condition, in every mode.
+set copies $::env(HANDOFF_LIB_COPIES)
+file mkdir $copies
 foreach lib [concat $::env($kit_libs) $::env(ADDITIONAL_LIBS)] {
+  if {[string match *_SEQ_* [file tail $lib]]} {
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    set count [regsub -all {(timing_type : combinational_fall;\n)[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text {\1} text]
+    if {$count == 0} {
+      error "handoff: $lib has no clock-gate fall arc conditioned on (ENA) + (!ENA * SE)"
+    }
+    set lib $copies/[file tail $lib]
+    set channel [open $lib w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "handoff: $count clock-gate arc conditions removed in $lib"
+  }
   read_liberty $lib
 }
 
