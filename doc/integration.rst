@@ -539,7 +539,10 @@ on M9, drawn as three 2 um fingers.
 flow/handoff_tables.py), one row per bump with its name (``bump_COLUMN_ROW``),
 net, centre in um, layer and size. The pin order for the signal ports is in
 ``build/handoff/pins/lhotse_hme_pins.csv`` beside it. Both were written from
-the sign-off run's database (9e4eea4).
+the sign-off run's database (9e4eea4). Copies from that database are
+committed in handoff/, with the LEF abstract, the Liberty models of func and
+shift mode at SS, TT and FF, the SDC files and the IR report (Lhotse-HME
+committed views).
 
 .. image:: ../runs/pins_routed.png
    :alt: outline of lhotse_hme with the twelve macros, the signal pins by edge and the VDD and VSS bumps

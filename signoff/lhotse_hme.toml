@@ -78,6 +78,30 @@ name = "hme_bump_vss"
 lef = "build/flow/bump/hme_bump.lef"
 gds = "build/flow/bump/hme_bump.gds"
 
+# HAND-OFF VIEWS
+# make signoff builds these into build/handoff before this run. The IR report in handoff/ir is left out,
+# because make ir-maps computes it from this run's own power table (build/signoff/full/power/instances.tsv),
+# so it can only be rebuilt after the comparison.
+[[rebuilt]]
+committed = "handoff/lef/*.lef"
+built = "build/handoff/lef/*.lef"
+
+[[rebuilt]]
+committed = "handoff/lib/*.lib"
+built = "build/handoff/lib/*.lib"
+
+[[rebuilt]]
+committed = "handoff/sdc/*.sdc"
+built = "build/handoff/sdc/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/bumps/*.csv"
+built = "build/handoff/bumps/*.csv"
+
+[[rebuilt]]
+committed = "handoff/pins/*.csv"
+built = "build/handoff/pins/*.csv"
+
 # FAULTS
 # The left neighbor's vector is the loop from S3 of one block to S3 of the next, and the centers case
 # has blocks that this center wins.
