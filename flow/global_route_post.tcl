@@ -13,7 +13,18 @@ global_route -start_incremental
 # for 0.5% of the instances; the bound ends the command with an error, which is reported here.
 repair_design_helper
 set ::env(TNS_END_PERCENT) 5
-repair_timing_helper -setup
+
+# In one run the incremental router stopped setup repair with GRT-0228, an edge usage of 65535 on an edge
+# of capacity 3300, which is a count gone below zero. Its usage counts are then unsound, so the design is
+# routed afresh and repair goes on from there.
+if {[catch {repair_timing_helper -setup} message]} {
+  puts "global route: setup repair stopped: $message"
+  catch {global_route -end_incremental}
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+  report_wns
+  global_route -start_incremental
+}
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 if {[catch {repair_timing_helper -hold -max_buffer_percent 0.5} message]} {
   puts "global route: hold repair stopped: $message"
