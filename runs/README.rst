@@ -7,7 +7,12 @@ reached.
 
 layout_routed.png is drawn from the final GDS of the ``make signoff`` run of
 9e4eea4 by ``make layout-picture`` (flow/gds_picture.py) and copied here.
-pins_routed.png is drawn from the final database of that run by ``make
+ir_map_vdd.png and ir_map_vss.png are the maps that ``make ir-maps`` draws
+(flow/ir_map.tcl) at 1.25 times the workload's 136.5 mW on the routed
+database of 9e4eea4 with the grid of 9822caf rebuilt on it, blue at 0 mV and
+red at the limit of 21.0 mV (VDD 2.66%, VSS 2.71%, both worst at
+u_cur_bank0; runs/power_grid.rst). Black squares are the bumps, grey boxes
+the macros. pins_routed.png is drawn from the final database of that run by ``make
 pin-picture`` (flow/pin_picture.py) and copied here. layout_placed.png shows
 the placed database of 72f9bc2.
 
