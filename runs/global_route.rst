@@ -332,3 +332,53 @@ Setup repair reached -22.5 ps, and the hold repair that followed spent its
 20 ps hold margin and lets it make no setup end worse. The cause has not
 been traced. This global-route database is the one in the build folder for
 the next build, and it is not to be routed before that is understood.
+
+Where the setup went
+~~~~~~~~~~~~~~~~~~~~
+
+We routed that database afresh in a probe (pin access and global route with
+the stage's settings, then timing on the global routes) and read the 200
+worst setup paths. Eleven of them hold hold buffers, two each, and all
+eleven run from the BIST select (``u_mbist.bist_running``) into the write
+data of F bank 0, at -160 to -89 ps. The worst ends are elsewhere and hold
+no hold buffer: the left neighbour's vector ``u_full.final_vector`` (-363 ps
+in the probe) and the full-level region registers. On the first of these a
+buffer that setup repair had placed at the east edge (``rebuffer38702``,
+BUFx24 at 350, 8 um) drives a copy placed at (167, 52) um, 429 ps of wire
+at SS. So the hold buffers themselves took little. The loss came from
+legalization around the 1,125 new buffers (up to 16 um) and from the
+rerouted nets, and the repair bound hid an end that could not be mended:
+hold repair spent about 1,000 buffers around
+``u_full.g_current[1].u_current.pixel[5][93]`` without a gain, an end whose
+launch clock came through seven balancing buffers of the free-register tree
+and whose capture clock came through its gate's subtree.
+
+Both ends of that story are mended at the tree (runs/clock_tree.rst, "Clock
+gates copied into register groups"): skew between groups is smaller, the
+shift paths stay inside their groups, and the scan ports are buffered before
+hold repair. The stage also ends with a round of resizing and flavour swaps
+under the hold margin that adds no cell, and lists the ends that are still
+short of the margin.
+
+Next build: the incremental router breaks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The next build (RTL of e31eea7, the tree of 267c287, the grid before
+928c17e) reached the global routes with no overflow, then setup repair
+stopped after 26 minutes:
+
+.. code-block:: text
+
+   Total          9403500       2940130           31.27%             0 /  0 /  0
+   tns max -143470.02   wns max -410.93   worst slack min -83.11   (before repair)
+   [INFO RSZ-0034] Found 114 slew violations.
+   [INFO RSZ-0038] Inserted 185 buffers in 114 nets.
+   450* | 3 | 304 | 37 | 10 | 38 | +0.0% | -213.536 | -10968.0 | -47184.2 | 1903 | u_full.best_sad\[11\]$_DFFE_PP_/D
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (551, 4) usage=65535 limit=3300
+
+A usage of 65535 on an edge of capacity 3300 is a 16-bit count that went
+below zero, so the incremental router's own bookkeeping broke, not the
+routing. The stage now catches that error, routes the design afresh,
+estimates the parasitics again and goes on with repair in a new incremental
+session (aaab7d7). Note that setup before repair is -410.9 ps on the global
+routes against -24.7 ps at the tree stage on placement estimates.
