@@ -14,17 +14,10 @@ global_route -start_incremental
 repair_design_helper
 set ::env(TNS_END_PERCENT) 5
 
-# In one run the incremental router stopped setup repair with GRT-0228, an edge usage of 65535 on an edge
-# of capacity 3300, which is a count gone below zero. Its usage counts are then unsound, so the design is
-# routed afresh and repair goes on from there.
-if {[catch {repair_timing_helper -setup} message]} {
-  puts "global route: setup repair stopped: $message"
-  catch {global_route -end_incremental}
-  global_route -congestion_iterations 30
-  estimate_parasitics -global_routing
-  report_wns
-  global_route -start_incremental
-}
+# Setup repair here removes no buffer. In one run the incremental router stopped it with GRT-0228, an edge
+# usage of 65535 on an edge of capacity 3300, a count gone below zero, at the passes where a buffer removal
+# was tried and taken back, and closing the incremental session then aborted the tool.
+repair_timing_helper -setup -skip_buffer_removal
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 if {[catch {repair_timing_helper -hold -max_buffer_percent 0.5} message]} {
   puts "global route: hold repair stopped: $message"

@@ -378,7 +378,12 @@ stopped after 26 minutes:
 
 A usage of 65535 on an edge of capacity 3300 is a 16-bit count that went
 below zero, so the incremental router's own bookkeeping broke, not the
-routing. The stage now catches that error, routes the design afresh,
-estimates the parasitics again and goes on with repair in a new incremental
-session (aaab7d7). Note that setup before repair is -410.9 ps on the global
-routes against -24.7 ps at the tree stage on placement estimates.
+routing. The failing passes (440 and 450 above) are the ones where repair
+tried a buffer removal (the removed count rises from 2 to 3) and took it
+back. A first fix caught the error and routed afresh (aaab7d7), but closing
+the broken incremental session aborted the tool (a vector index out of range
+in ``FastRouteCore::findCongestedEdgesNets``). Setup repair on the global
+routes now runs without buffer removal. Note that setup before repair is
+-410.9 ps on the global routes against -24.7 ps at the tree stage on
+placement estimates, the same step as on the earlier builds (-301.9 ps
+against -25.8 ps).
