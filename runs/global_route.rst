@@ -387,3 +387,49 @@ routes now runs without buffer removal. Note that setup before repair is
 -410.9 ps on the global routes against -24.7 ps at the tree stage on
 placement estimates, the same step as on the earlier builds (-301.9 ps
 against -25.8 ps).
+
+Next build: the global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With setup repair run without buffer removal, the stage of the next build
+ran through in 60 minutes (8 threads, 7.2 GB) with no overflow:
+
+.. code-block:: text
+
+   tns max -143470.02   wns max -410.93   worst slack min -83.11   (before repair)
+   final |  0 | 1945 | 43 | 10 | 51 | +0.0% | -82.340 | -6252.9 | -23729.1 | 1324 | u_full.final_vector\[6\]$_SDFFE_PP0P_/D
+   final | 93 | 1092 |  0 | +0.3% | -57.196 | -123.377 | u_full.best_sad[0]$_DFFE_PP_/D
+   global route: hold repair stopped: RSZ-0060
+   tns max -22582.90    wns max -87.23                             (after hold repair)
+   tns max -3505.38     wns max -64.61    worst slack min -58.91   (after the resizing round)
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - 247d1f5 (old tree)
+     - next build (new tree)
+   * - setup WNS, TNS
+     - -133.9 ps, -16.3 ns
+     - -64.6 ps, -3.5 ns
+   * - setup after setup repair, before hold repair
+     - -22.5 ps
+     - -82.3 ps
+   * - hold after repair
+     - -2.5 ps
+     - -58.9 ps
+   * - hold buffers
+     - 1,125 (bound)
+     - 1,092 (bound)
+   * - slew violations
+     - 23
+     - 7, all at inputs of register-tree leaf buffers (373 ps)
+
+Hold repair now starts from 8,903 ends under the 20 ps margin (14,933
+before) and ends on one group, the running minimum of the full refinement
+(``u_full.best_sad[0]`` to ``[11]``, -57.2 ps at worst), whose ends are also
+among the worst setup ends, so repair finds no buffer that keeps both. The
+round of resizing and flavour swaps after hold repair took TNS from
+-22.6 ns to -3.5 ns. The worst setup ends are the left neighbour's vector
+(``u_full.final_vector``), the loop that the plan says cannot be pipelined.
+This database has the grid from before 928c17e and has not been routed.
