@@ -130,10 +130,10 @@ miss is still open and stands in signoff/pending.
    * - C7
      - On the global routes hold repair took setup from -22.5 to -133.9 ps.
      - serious
-     - Routed afresh, that database had hold buffers on 11 of its 200 worst setup paths, all into the write data of F bank 0, and the rest of the loss came from legalization and rerouting after the buffers went in. The new tree meets hold at the tree stage, and the global-route stage ends with a resizing and flavour round under the hold margin that adds no cell.
+     - Routed afresh, that database had hold buffers on 11 of its 200 worst setup paths, all into the write data of F bank 0, and the rest of the loss came from legalization and rerouting after the buffers went in. The new tree meets hold at the tree stage, and the global-route stage ends with a resizing and flavour round under the hold margin that adds no cell. On the next build the stage ends at setup -64.6 ps (TNS -3.5 ns, was -16.3 ns), with the left neighbour's vector worst.
      - the global-route record of the next build; sign-off slack
    * - C8
      - Hold repair ran to its buffer bound around one end.
      - minor
-     - The ends were the first register of a chain on an unbuffered scan port (now buffered with the chain) and, on the new tree, the write data of H bank 0, which meets hold at +8.6 ps but not the repair margin of 20 ps without losing setup. Each log now lists the ends left under the margin.
+     - The ends were the first register of a chain on an unbuffered scan port (now buffered with the chain) and, on the new tree, the write data of H bank 0, which meets hold at +8.6 ps but not the repair margin of 20 ps without losing setup. On the global routes of the next build the end is the full refinement's running minimum (``u_full.best_sad``, -58.9 ps), captured behind a leaf buffer whose input wire is 92 ps long at FF; a repeater on such wires is the next step. Each log now lists the ends left under the margin.
      - the repair logs of the tree and global-route stages

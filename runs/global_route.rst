@@ -433,3 +433,14 @@ round of resizing and flavour swaps after hold repair took TNS from
 -22.6 ns to -3.5 ns. The worst setup ends are the left neighbour's vector
 (``u_full.final_vector``), the loop that the plan says cannot be pipelined.
 This database has the grid from before 928c17e and has not been routed.
+
+The running minimum's hold comes from the tree. Read with placement
+estimates on this database at FF, ``u_full.best_sad[0]`` is launched by
+``u_full.u_sad.sum[0]`` behind its gate copy at 320 ps and captured behind
+``clkbuf_leaf_115_clk_regs`` at 412 ps. That leaf buffer was moved to the
+middle of its registers, 92 ps of wire away from its driver at FF, and is one
+of the seven leaf inputs over the slew limit (373 ps at SS). The balancing
+matches the leaves at SS, where the wire weighs less against the gates than
+at FF, so the skew stays at FF. The next step is a repeater on a moved leaf
+buffer's input wire, or a place between its driver and its registers, which
+has not been tried.
