@@ -269,3 +269,13 @@ the placed database of 72f9bc2.
      - n/r
      - n/r
      - clock_tree.rst
+   * - next build, global route (grid before 928c17e)
+     - e31eea7 RTL, tree of 267c287, global route of the next commit's stage script
+     - global route with repair
+     - -64.6
+     - -3.5
+     - -58.9 (1,092 hold buffers, bound)
+     - 0
+     - n/r
+     - 7 slew violations at register-tree leaf inputs
+     - global_route.rst
