@@ -279,3 +279,13 @@ the placed database of 72f9bc2.
      - n/r
      - 7 slew violations at register-tree leaf inputs
      - global_route.rst
+   * - main with the grid of 9822caf, global route
+     - d8f2c6e stage scripts, build from an empty folder
+     - global route with repair
+     - -153.6
+     - -14.0
+     - -52.7 (1,092 hold buffers, bound)
+     - 0
+     - n/r
+     - 7 slew violations at data gates
+     - global_route.rst

@@ -444,3 +444,31 @@ matches the leaves at SS, where the wire weighs less against the gates than
 at FF, so the skew stays at FF. The next step is a repeater on a moved leaf
 buffer's input wire, or a place between its driver and its registers, which
 has not been tried.
+
+Main with the new grid: the global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A build from an empty folder at d8f2c6e's stage scripts (the grid of 9822caf,
+the tree of 267c287 with the port buffers in the tree stage, setup repair
+without buffer removal) placed and built the tree exactly as the next build
+did (setup -24.65 ps and hold -0.58 ps after the tree, 3,141 hold buffers),
+so the grid does not change placement. The global routes differ:
+
+.. code-block:: text
+
+   Total          9398205       2911525           30.98%             0 /  0 /  0
+   tns max -114409.53   wns max -373.56   worst slack min -60.39   (before repair)
+   final |  0 | 1542 | 27 | 7 | 38 | +0.0% | -137.517 | -7627.2 | -31275.7 | 1452 | u_full.best_sad\[13\]$_DFFE_PP_/D
+   final | 93 | 1092 |  0 | +0.3% | -34.483 | -70.332 | u_full.best_sad[0]$_DFFE_PP_/D
+   final |  0 | 1474 | 27 | 7 | 38 | +0.0% | -153.234 | -3878.0 | -15437.6 | 729 | u_full.final_vector\[7\]$_SDFFE_PP0P_/D
+   tns max -14029.97    wns max -153.55   worst slack min -52.69   (end of stage)
+
+No overflow, 57 minutes at 6 threads. Setup ends at -153.6 ps (TNS -14.0
+ns), again worst on the left neighbour's vector, against -64.6 ps on the old
+grid, and hold at -52.7 ps on the running minimum. Seven pins are over the
+slew limit, now at data gates (up to 428.9 ps). The same placement and tree
+give setup 89 ps apart on two grids, so the left neighbour's loop is at the
+mercy of the router's detours. That path has to be placed and buffered for
+its own sake before routing: on 9e4eea4 it ran through a buffer at the east
+edge and back. This database lies in the build folder of main and has not
+been routed.
