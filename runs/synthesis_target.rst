@@ -1,0 +1,89 @@
+Synthesis with a delay target
+=============================
+
+The worst setup ends of the global routes of commit 7f48591 (build from an
+empty folder, 1,888 failing ends before repair, -153.6 ps after it) were the
+full-level compare (``u_full.best_sad``, ``best_vector`` and
+``final_vector``), the pair stage of the SAD arrays and the F read. A second
+global route of the same database (``estimate_parasitics -global_routing``)
+gave the worst path from the SAD sum to the best cost:
+
+.. code-block:: text
+
+     4    5.6   27.1   49.7  572.0 v u_full.u_sad.sum[0]$_DFF_P_/QN (SDFHx4_ASAP7_75t_SL)
+     2    1.9   16.5   31.6  605.9 v _295622_/Y (OA22x2_ASAP7_75t_SL)
+     ...                                      (thirteen MAJx2 in a row)
+     1   31.1   93.1   44.1 1035.5 v _295636_/Y (MAJx3_ASAP7_75t_SL)
+               257.9   83.7 1119.2 v place23918/A (BUFx12f_ASAP7_75t_SL)
+     ...
+               227.9   76.0 1445.9 ^ rebuffer36969/A (BUFx12f_ASAP7_75t_SL)
+     ...
+                11.5    0.1 1535.4 v u_full.best_sad[13]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+     -142.15   slack (VIOLATED)
+
+The sum of the two halves of a candidate is a ripple carry of fifteen
+majority gates, 460 ps, and the compare result then crosses 150 um to the
+vector registers and back (160 ps of wire). The RTL writes a plain sum and
+compare, and the flow maps adders to a prefix structure before ABC, so the
+ripple came from ABC.
+
+Cause
+-----
+
+The flow's stock ABC script (``&nf`` rounds) has no delay target. ABC maps
+for the least delay of the deepest cone in the whole design and then
+recovers area on every other cone up to that delay, which turned prefix
+carries back into ripple carries. Timing of the synthesized netlist without
+wires (ideal clocks, slow corner) shows every unit packed just under that
+delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesized netlist
+     - stock script
+     - ``map -D 560``
+     - ``map -D 480``
+   * - cell area (um2, macros included)
+     - 37,538
+     - 36,657
+     - 37,557
+   * - cells
+     - 184,156
+     - 178,815
+     - 189,048
+   * - SLVT cells
+     - 24,622 (13.4%)
+     - not counted
+     - 41,940 (22.2%)
+   * - ends with under 250 ps of slack
+     - 3,227
+     - 915
+     - 287
+   * - worst slack, full compare (``best_sad``)
+     - 198.9 ps
+     - 306.6 ps
+     - 336.5 ps
+   * - worst slack, full SAD pair stage
+     - 174.4 ps
+     - 230.8 ps
+     - 312.3 ps
+   * - worst slack, SATD vertical terms
+     - 164.4 ps
+     - 235.0 ps
+     - 310.9 ps
+   * - worst slack, F read into the region rows
+     - 281.8 ps
+     - 305.6 ps
+     - 305.6 ps
+
+Fix
+---
+
+``flow/synth.tcl`` runs the stock synthesis script with one change: ABC maps
+with ``map -D`` and a required time, followed by the stock sizing commands.
+Of the 941 ps period, uncertainty, setup and clock-to-output leave about
+850 ps for logic and wires. The worst paths at global route spent 250 to
+340 ps on wires, repair buffers and skew, so the target of 480 ps leaves
+about 370 ps for them. A target of 560 ps left the SAD pair stages 80 ps
+slower for 2.3% less area, so 480 ps was taken.
