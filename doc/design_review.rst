@@ -126,7 +126,7 @@ miss is still open and stands in signoff/pending.
      - s_ref_tready was unknown after reset in the four-state simulation of the mapped netlist, through the strip beat counter.
      - serious
      - The counter's next state passes through kit AND cells with the inverted reset (``hme_reset_gate``), so the reset is the last gate after mapping (e31eea7). The check is unchanged.
-     - ``make gate-xcheck`` on the next final netlist
+     - ``make gate-xcheck`` on the final netlist of the routed build of 7f48591 passes with resets of 4 and 12 cycles (control outputs known for 756 cycles after reset)
    * - C7
      - On the global routes hold repair took setup from -22.5 to -133.9 ps.
      - serious

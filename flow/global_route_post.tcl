@@ -48,6 +48,11 @@ check_placement -verbose
 report_tns
 report_wns
 report_worst_slack -min
+
+# Ends still short of setup, by name, and the worst path in full.
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end
+report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1
+
 # report_check_types stops with "invalid command name capacitance" once it has listed a capacitance
 # violator, so the error is caught and printed.
 if {[catch {report_check_types -max_slew -max_capacitance -max_fanout -violators} message]} {

@@ -171,3 +171,53 @@ pass repeated the earlier run's counts exactly.
    Total number of vias = 2176553.
    [INFO ANT-0002] Found 0 net violations.
    Elapsed time: 2:17:43[h:]min:sec. CPU time: user 90161.19 sys 990.53 (1103%). Peak memory: 33567496KB.
+
+Main with the new tree and grid
+-------------------------------
+
+The global route of main at 7f48591 (build from an empty folder, the RTL of
+e31eea7, the tree of 267c287 and the grid of 9822caf; global_route.rst)
+was routed by ``make final`` in a worktree of that commit, on 12 threads.
+Placement, tree and global-route trials ran beside it on 4 threads for most
+of the time, so the 15 cores carried 16 threads, and the router took
+4 hours 7 minutes, against 2 hours 18 minutes alone on the earlier build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+     - time
+   * - 0
+     - 77,154
+     - 55 min
+   * - 1
+     - 9,418
+     - 69 min
+   * - 2
+     - 8,238
+     - 67 min
+   * - 3
+     - 184
+     - 41 min
+   * - 4
+     - 5
+     - 7 min
+   * - 5 to 7
+     - 0
+     - 2 min
+
+.. code-block:: text
+
+   Total wire length = 1670043 um.
+   Total number of vias = 2206383.
+   [INFO ANT-0002] Found 0 net violations.
+   Elapsed time: 4:07:08[h:]min:sec. CPU time: user 163799.43 sys 798.24 (1109%). Peak memory: 34075708KB.
+
+The ECO stage's own timing of the routed database (both corners loaded,
+``estimate_parasitics`` on the routes) found setup -76.0 ps at SS on
+``u_full.best_sad`` (464 ends, TNS -8.30 ns) and hold -32.0 ps. Its 447
+threshold-voltage swaps took TNS to -3.39 ns and left the worst end as it
+was, since that path's cells were already SLVT. The global route of the
+same database had read -153.6 ps (TNS -14.0 ns), so the routes came out
+78 ps better than their global estimate on the worst end.
