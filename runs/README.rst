@@ -289,3 +289,33 @@ the placed database of 72f9bc2.
      - n/r
      - 7 slew violations at data gates
      - global_route.rst
+   * - detailed route and ECO of that build
+     - 7f48591 in a worktree of its own
+     - GDS and final database
+     - -76.0 (ECO's timing of the routes)
+     - -3.39 (from -8.30)
+     - -32.0
+     - 0
+     - 0 (router)
+     - 1.670 m of wire; register skew 154.8 ps at SS; 96 slew violations
+     - detailed_route.rst
+   * - synthesis with an ABC delay target
+     - cd99e32 (trial build folder)
+     - synthesis, timing without wires
+     - +225.4 worst register end (was +164.4)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 37,557 um2, 189,048 cells (was 37,538, 184,156)
+     - synthesis_target.rst
+   * - clock tree on that synthesis
+     - cd99e32
+     - clock tree with setup and hold repair
+     - -41.8
+     - -0.49
+     - +2.7 (3,231 hold buffers, bound)
+     - n/r
+     - n/r
+     - 55.5% placed
+     - synthesis_target.rst

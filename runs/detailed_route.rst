@@ -221,3 +221,27 @@ threshold-voltage swaps took TNS to -3.39 ns and left the worst end as it
 was, since that path's cells were already SLVT. The global route of the
 same database had read -153.6 ps (TNS -14.0 ns), so the routes came out
 78 ps better than their global estimate on the worst end.
+
+``make gate-scan gate-xcheck gate-mbist layout-checks`` on the final
+database of that build (the ECO's database with fill, GDS of the same run):
+
+.. code-block:: text
+
+   GATE PASS scan: 16 chains, 3838 shift cycles from cycle 2
+   GATE PASS xcheck: reset of 4 cycles, control outputs known for 756 cycles after it, 3 results, 2 readback words
+   GATE PASS mbist: all 12 macros pass, BIST word 03005000, readback taken 2566 cycles after the start
+   layout: PASS slvt_share 11.2% SLVT, 23582 of 210130 standard cells (limit 25%)
+   layout: INFO clock_insertion_slow 432.1 ps min at u_ref_half_bank1.u_macro/clk, 483.3 ps mean, 590.6 ps max at u_input.u_strip.g_full[2].u_full_buffer.write_data[31]$_DFFE_PP_/CLK, ...
+   layout: INFO clock_skew_slow 158.5 ps over all, 154.8 ps over registers (435.8 to 590.6 ps), 71.2 ps over macros (432.1 to 503.3 ps, earliest u_ref_half_bank1.u_macro/clk)
+   layout: INFO clock_skew_fast 126.7 ps over all, 114.5 ps over registers (273.6 to 388.1 ps), 51.4 ps over macros (261.4 to 312.8 ps, earliest u_ref_full_bank2.u_macro/clk)
+   layout: INFO clock_power_slow 29.09 mW of 443.86 mW in all (6.6%), ... tree buffers 17.78 mW, dummy loads 1.71 mW, balancing buffers 7.77 mW, clock gates 1.82 mW
+
+On the extracted routes the register skew is 154.8 ps at SS, against
+80.4 ps that the trial tree read with placement parasitics
+(clock_tree.rst). The balancing measures arrivals on placement estimates,
+and the latest registers, the strip write buffers of bank 2, end 590.6 ps
+after the port. Mean insertion fell from 632 ps to 483 ps. The final
+report also lists 96 pins over the 320 ps slew limit, most of them the
+test-enable pins of the region buffers' clock-gate copies: the copies hang
+on the scan-enable net, whose buffering was sized for the 115 gates before
+copying.

@@ -87,3 +87,49 @@ Of the 941 ps period, uncertainty, setup and clock-to-output leave about
 340 ps on wires, repair buffers and skew, so the target of 480 ps leaves
 about 370 ps for them. A target of 560 ps left the SAD pair stages 80 ps
 slower for 2.3% less area, so 480 ps was taken.
+
+Trial to the clock tree
+-----------------------
+
+The synthesis of cd99e32 was taken through placement and the tree in a
+build folder of its own, with the stage scripts of main (4 threads beside
+the detailed router). The placed design fills 55.5% of the core and the
+floorplan check passes with 18.3% SLVT among 194,691 logic cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree (placement parasitics)
+     - stock script (7f48591)
+     - ``map -D 480`` (cd99e32)
+   * - ends failing setup before repair
+     - 1,257
+     - 1,074
+   * - setup WNS after repair
+     - -24.8 ps
+     - -41.8 ps
+   * - setup TNS after repair
+     - -2.07 ns
+     - -0.49 ns
+   * - hold after repair
+     - -0.58 ps
+     - +2.7 ps (buffer bound reached, 3,231 buffers)
+
+TNS after the tree fell to a quarter, and the worst ends are now the full
+SAD pair stage, behind one hold buffer:
+
+.. code-block:: text
+
+     1    1.0   26.7   62.7  634.8 v u_full.g_region[0].u_region.row_data[2][22]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     2    1.7   50.8  122.5  757.3 v hold39830/Y (HB4xp67_ASAP7_75t_R)
+     ...
+                89.8   29.2 1440.6 v u_full.u_sad.pair_sum[19][6]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+     -59.1   slack (VIOLATED)
+
+Hold repair put a 122 ps delay cell on a region register's output, which
+feeds both the next row of the region (a direct shift) and the SAD array.
+The region registers of that group are clocked at 572 ps and the pair
+registers at 475 ps, so the shift to the next row, across two clock groups,
+needs the delay, while the read into the array has no room for it. The
+next step is the delay on the shift branch alone, and a balance of the
+region groups against the SAD array measured on routed parasitics.
