@@ -1,6 +1,56 @@
 Sign-off runs
 =============
 
+Main with the new RTL, tree and grid
+------------------------------------
+
+``make signoff-full NUM_CORES=8`` ran in a worktree of 7f48591 on the
+database that ``make final`` had routed there (detailed_route.rst), with the
+pending rows of that commit, which still described 9e4eea4. The worktree
+sits outside the project's folder, so the lock check found nothing to
+compare, and the rebuilt check stopped because the hand-off views of this
+database had not been written before it. The results of the checks that
+had ended when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figure
+   * - size, structure, bench, design, coverage, placement, equiv, grid, crossings, gatesim, rtl, drc, mutants, parasitics, corners, lvs, power, macros, exceptions, constrained, sdc
+     - pass
+     - rtl: no next state differs from the RTL (was 31 on 9e4eea4)
+   * - clocks
+     - every measured item passes, the clock-pin slew at TT among them
+     - the pending row for that slew (63 pins over 60 ps on 9e4eea4) failed because nothing failed under it, and is removed
+   * - slack
+     - open, 46 of 54 items
+     - setup -76.0 ps at SS (80 ends); hold -32.0 ps at FF (9 ends) and -19.1 ps at TT (1 end); no pulse-width miss
+   * - electrical
+     - open, 10 of 19 items
+     - 96 pins over 320 ps at SS, most of them test-enable pins of clock-gate copies; the scan port buffer item passes
+   * - ir
+     - open, 1 of 2 items
+     - VSS 2.44% against 2.4%; VDD passes
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.075978 ns (at least 0), u_full.partial_sum[0]$_DFFE_PP_/QN to u_full.best_sad[11]$_DFFE_PP_/D; 80 of 63577 endpoints miss, by 3.391 ns in all
+   fail hold/func/FF: -0.032041 ns (at least 0), u_full.u_sad.sum[13]$_DFF_P_/QN to u_full.best_sad[13]$_DFFE_PP_/D; 9 of 63576 endpoints miss, by 0.104 ns in all
+   fail hold/func/TT: -0.019098 ns (at least 0), u_full.u_sad.sum[13]$_DFF_P_/QN to u_full.best_sad[13]$_DFFE_PP_/D; 1 of 63576 endpoints miss, by 0.0191 ns in all
+   fail slew/func/SS: 96 pins over; worst _308805_/B 0.4385 ns (at most 0.32), u_full.g_region[0].u_region.u_clock_gate.u_icg_group111/SE 0.413 ns (at most 0.32)
+   fail drop/VSS: 2.4386 % (at most 2.4), 17.1 mV at clkbuf_1_0__f_u_coarse.u_window_gate.gated_clk_group28 (13.554, 131.76)
+
+Against 9e4eea4, the hold misses fell from 4,379 ends at FF to 9, and the
+misses at SS and the pulse-width misses are gone, with the tree of
+267c287. The VSS peak over the F banks is gone with the grid of 9822caf,
+and the worst point is now on the west edge. The setup miss grew, since
+this build's full-level compare is the path that ABC had slowed (runs/
+synthesis_target.rst). The project's own steps on the same database
+(gate-scan, gate-xcheck, gate-mbist, layout-checks) pass
+(detailed_route.rst).
+
 Build from an empty folder
 --------------------------
 
