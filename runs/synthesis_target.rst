@@ -133,3 +133,29 @@ registers at 475 ps, so the shift to the next row, across two clock groups,
 needs the delay, while the read into the array has no room for it. The
 next step is the delay on the shift branch alone, and a balance of the
 region groups against the SAD array measured on routed parasitics.
+
+Global route of the trial
+-------------------------
+
+The global router did not converge on this netlist. The stock netlist of
+7f48591 needed 11 of the router's extra passes. This one needed 15 for the
+first nets and then ran four rounds of 30 extra passes on the rest,
+taking the non-default rule (double spacing) off four clock nets between
+rounds to free tracks:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_full.u_sad.clock_pair_group33
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_input.u_strip.g_half\[1\].u_half_buffer.gated_clk_group15
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk_regs
+
+The run was stopped by hand after 2 hours 20 minutes, in the fifth round.
+The router prints no overflow figure between rounds, so the size and place
+of the overflow were not read, and no timing on global routes exists for
+this netlist. The placement density and cell area are those of the stock
+netlist (55.5% against 55.8%), so the likely cause is the wiring of the
+prefix adders that now stay in place of ripple carries, inside the SAD
+arrays. That was not checked. The next run judges the congestion map of a
+global route with the target of 560 ps (2.3% less area and 5% fewer cells)
+against this one, before any detailed routing.
