@@ -319,3 +319,13 @@ the placed database of 72f9bc2.
      - n/r
      - 55.5% placed
      - synthesis_target.rst
+   * - global route on that synthesis
+     - cd99e32
+     - global route, stopped by hand in the fifth round of extra passes
+     - n/r
+     - n/r
+     - n/r
+     - not converged (no figure printed)
+     - n/r
+     - NDR taken off four clock nets
+     - synthesis_target.rst

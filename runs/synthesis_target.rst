@@ -80,8 +80,9 @@ delay:
 Fix
 ---
 
-``flow/synth.tcl`` runs the stock synthesis script with one change: ABC maps
-with ``map -D`` and a required time, followed by the stock sizing commands.
+At cd99e32, ``flow/synth.tcl`` ran the stock synthesis script with one
+change: ABC mapped with ``map -D`` and a required time, followed by the
+stock sizing commands.
 Of the 941 ps period, uncertainty, setup and clock-to-output leave about
 850 ps for logic and wires. The worst paths at global route spent 250 to
 340 ps on wires, repair buffers and skew, so the target of 480 ps leaves
@@ -159,3 +160,9 @@ prefix adders that now stay in place of ripple carries, inside the SAD
 arrays. That was not checked. The next run judges the congestion map of a
 global route with the target of 560 ps (2.3% less area and 5% fewer cells)
 against this one, before any detailed routing.
+
+Because the trial netlist does not route globally, the script was taken
+out of main again, and main's flow maps with the stock script, whose
+netlist routed clean (detailed_route.rst). The finding stands: the
+stock mapping leaves the SAD arrays, the full-level compare and the SATD
+terms with ripple carries and little room for wires.
