@@ -9,8 +9,10 @@ database that ``make final`` had routed there (detailed_route.rst), with the
 pending rows of that commit, which still described 9e4eea4. The worktree
 sits outside the project's folder, so the lock check found nothing to
 compare, and the rebuilt check stopped because the hand-off views of this
-database had not been written before it. The results of the checks that
-had ended when this record was written:
+database had not been written before it. The routing check was still
+running after 70 minutes of the run and was stopped with the run, so it
+has no verdict here, nor do goals and record. The results of the checks
+that had ended:
 
 .. list-table::
    :header-rows: 1
