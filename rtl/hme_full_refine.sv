@@ -112,6 +112,7 @@ module hme_full_refine
   logic [1:0]   result_center;
   logic [3:0]   result_step;
   logic [14:0]  partial_sum;
+  logic [16:0]  sad_margin;                // best cost less the first half, two's complement
   logic         compare_now;
   logic         compare_last;
   logic [15:0]  candidate_sad;
@@ -521,9 +522,12 @@ module hme_full_refine
     end
   end
 
+  // The compare takes best_sad less the first half a cycle early, so that the sum of the two halves is
+  // off the select path. best_sad is written only on a second half, so it cannot change in between.
   always_ff @(posedge clk) begin
     if (sum_valid && !result_half) begin
       partial_sum <= sum;
+      sad_margin <= 17'(best_sad) - 17'(sum);
     end
   end
 
@@ -537,7 +541,7 @@ module hme_full_refine
     result_center_vector = center_vector[result_center];
     candidate_vector.x = result_center_vector.x + offset_x;
     candidate_vector.y = result_center_vector.y + offset_y;
-    candidate_better = (result_center == 2'd0 && result_step == 4'd0) || (candidate_sad < best_sad);
+    candidate_better = (result_center == 2'd0 && result_step == 4'd0) || (!sad_margin[16] && 16'(sum) < sad_margin[15:0]);
 
     if (compare_now && candidate_better) begin
       best_sad_next = candidate_sad;
@@ -662,6 +666,10 @@ module hme_full_refine
       if (|full_read) begin
         assert (front_valid && phase >= 7'(PHASE_CENTER))
           else $error("full refine: window read outside t = 170 to 239");
+      end
+      if (compare_now && !(result_center == 2'd0 && result_step == 4'd0)) begin
+        assert (candidate_better == (candidate_sad < best_sad))
+          else $error("full refine: early compare differs from the sum of the halves");
       end
       for (int buffer = 0; buffer < 3; buffer++) begin
         assert (!(move_up[buffer] && move_load[buffer]))
