@@ -755,7 +755,9 @@ RTL freeze
 
 The RTL was frozen at commit 72f9bc2, and the outline above is fixed with
 it. After that, ``rtl/`` changes only where a sign-off report of the routed
-design shows that the mapped netlist cannot match the RTL. Each such change
+design shows that the mapped netlist cannot match the RTL, or that a path
+misses setup by more than sizing and placement can recover, in which case the
+logic is restructured without changing what any port sees. Each such change
 is listed below with its reason, and the bench, coverage and mutant runs are
 repeated on it. The outline does not change with them. Any other change to
 the RTL is made as an ECO: a patch in ``eco/`` applied to a copy, with a
@@ -785,3 +787,14 @@ script on the frozen database and a sign-off configuration of its own.
        AND cells of the kit with the inverted reset, so the reset is the last
        gate after mapping. The register keeps its synchronous reset and its
        scan flop.
+   * - ee9c812
+     - The sign-off run on the routed database of commit 7f48591 missed
+       setup by 76.0 ps at SS on 57 ends of the full-level compare
+       (``best_sad``, ``best_vector``, ``final_vector``). The select of each
+       came through the 16-bit sum of the candidate's two halves and then the
+       compare with the best cost.
+     - The first half's cycle also registers the best cost less the first
+       half (``sad_margin``), and the second half is compared with it, so
+       the sum feeds only the data of ``best_sad``. The best cost is written
+       only on a second half, so it is the same in both cycles. A bench
+       assertion holds the early compare to the sum on every candidate.

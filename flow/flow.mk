@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 OPENROAD_PYTHON = openroad -no_splash -threads $(NUM_CORES) -python -exit
 
 FLOW_SDC_FILES       := $(wildcard constraints/*.sdc)
-FLOW_SYNTH_FILES     := flow/config.mk flow/design_files.py flow/synth_arrays.tcl flow/check_sdc.tcl flow/endpoints.tcl $(FLOW_SDC_FILES)
+FLOW_SYNTH_FILES     := flow/config.mk flow/design_files.py flow/synth.tcl flow/synth_arrays.tcl flow/check_sdc.tcl flow/endpoints.tcl $(FLOW_SDC_FILES)
 FLOW_FLOORPLAN_FILES := flow/config.mk flow/pins.tcl flow/macros.tcl flow/macros_check.tcl flow/floorplan_post.tcl \
                         flow/endpoints.tcl flow/scan_replace.tcl flow/pdn.tcl flow/pdn_post.tcl $(FLOW_SDC_FILES)
 FLOW_GLOBAL_FILES    := flow/config.mk $(FLOW_SDC_FILES)
@@ -124,13 +124,13 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash
 route: $(FLOW_STAMPS)/route.done
 
 # ECO ON THE ROUTED DATABASE
-# Setup repair on the extracted layout by threshold-voltage swaps, which keep every wire. The final stage
-# takes its database.
+# Slew, setup and hold repair on the extracted layout, and the changed nets routed again. The final stage
+# takes its database. Its detailed router runs on the routing stage's thread count, for the same reason.
 $(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/route.done flow-inputs
 	@flow/hash_inputs.sh $@ $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_FILES)
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES)
 	touch $@
 
 eco: $(FLOW_STAMPS)/eco.done
