@@ -190,3 +190,33 @@ writes that copy. A probe swapped one NAND2x1 there and found the 162
 shapes of its net in place after writing and reading the copy back. The
 copy carries no dont_touch mark. The sign-off run that follows is in
 signoff.rst.
+
+Sizing and rerouting on the routed database of 7f48591
+-------------------------------------------------------
+
+A second trial of an ECO that sizes, buffers and routes the changed nets
+again ran on a copy of the routed database of 7f48591 (8 threads). Unlike
+the first trial, every cell that kept its size was locked during
+legalization, so that only the 60 new and 123 resized cells could move, and
+the fillers were taken out first. The script is not on main.
+
+.. code-block:: text
+
+   wns max -75.98
+   worst slack min -32.04
+   [INFO RSZ-0034] Found 33 slew violations.
+       final |       0 |     473 |        5 |     22 |    88 |    +0.0% |   -8.970 |      -36.3 |      -86.8 |     14 | u_full.best_sad\[12\]$_DFFE_PP_/D
+   [INFO RSZ-0032] Inserted 6 hold buffers.
+   eco: 60 instances added, 123 resized, 277 flavour swaps, 73 moved
+   [INFO DRT-0157] Number of guides:     2000821
+       Completing 20% with 0 violations.
+       Completing 30% with 2313341 violations.
+
+The repair's own figures (setup -76.0 to -9.0 ps, hold -32.0 to +5.2 ps)
+rest on estimates for the nets it changed. The detailed router read the
+guides of every net of the die, as many as the full routing stage had read
+(2,002,116), and routed them all again over the wires that were still in
+place, so that a third of the way through it reported 2.3 million
+violations, where the full routing had had 10,928. The run was stopped
+there. An ECO with new cells on this design therefore costs a full
+detailed route, and the stage stays with flavour swaps, which need none.
