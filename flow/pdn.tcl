@@ -48,6 +48,16 @@ foreach finger {-2 -1 0 1 2} {
   add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 48.0 -pitch 100.0 -offset [expr {25.0 - $core_left + 6.0 * $finger}]
 }
 
+# Fingers without a bump. Away from the bumps, the drop differs from one M8 strap to the next, and a finger
+# that crosses them evens it out. One VSS finger stands at each edge, where the ground current runs one way
+# to the nearest VSS column (75 um from the west edge, 88 um from the east edge), and each gap between
+# columns holds a finger of each net, beside the column of its own net. On the routed database of 7f48591
+# they took VSS from 2.44% to 2.32% and VDD from 2.22% to 2.15% at the workload's power.
+foreach {net first count} {VSS 3.0 1  VSS 56.0 3  VSS 94.0 3  VSS 356.8 1  VDD 44.0 4  VDD 106.0 3} {
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -nets $net -pitch 100.0 -number_of_straps $count \
+    -offset [expr {$first - $core_left}]
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

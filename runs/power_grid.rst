@@ -230,3 +230,58 @@ Not checked
 - The VSS margin at the workload's power is 0.13 points (0.9 mV) at
   u_cur_bank0, and the VDD margin is 0.17 points at the same bank. The
   SRAM power is the specification's figure, not a measured one.
+
+M9 fingers without a bump
+-------------------------
+
+The routed database of 7f48591 missed the VSS limit by 0.04 points, at a
+tree buffer of the coarse window's gated clock on the west edge, (13.6,
+131.8) um. The sign-off voltage table, binned in 25 um squares, shows the
+ground drop rising toward both edges, which lie 75 um (west) and 88 um
+(east) from the nearest VSS column, and varying by up to 7 mV between
+neighbouring squares along the west edge:
+
+.. code-block:: text
+
+   y (um)    x 0-25   25-50   50-75  ...  325-350  350-363   (worst VSS drop, mV)
+   150-175   10.64    9.20    6.25        12.38    12.87
+   125-150   17.07   15.74    8.89        13.18    13.71
+   100-125   15.46   15.19    8.39        14.52    15.38
+    75-100   12.24   12.18    7.68        14.13    15.50
+
+A bump column can only feed its own M9 fingers, so more M9 does not
+shorten the M8 path from the edge to the column. It does tie the M8 straps
+of one net together across the y range, which evens out the drop between
+neighbouring rows. We added M9 fingers with no bump on the same 2 um width:
+one VSS finger at each edge (x = 3 and 356.8 um) and, in each gap between
+two columns, one finger of each net beside the column of its own net. The
+fingers were added by an odb script to copies of the routed database of
+7f48591, with an M8 to M9 via wherever they cross an M8 strap of their own
+net, and sign-off's ir check ran on each copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+     - worst VSS point
+   * - 9822caf, routed database of 7f48591
+     - 2.22% (15.6 mV)
+     - 2.44% (17.1 mV)
+     - west edge, (13.6, 131.8)
+   * - with the two edge fingers
+     - 2.22% (15.6 mV)
+     - 2.34% (16.4 mV)
+     - same point
+   * - with the edge fingers and the gap fingers
+     - 2.15% (15.0 mV)
+     - 2.32% (16.2 mV)
+     - same point
+
+The last row went into flow/pdn.tcl. A floorplan run with it gave the same
+fingers and via counts as the odb copy (VSS 256 new M8 to M9 vias, VDD 224).
+M9 carries no signals, so the fingers change no placement or route. The
+VSS margin at the workload's power is 0.08 points, and the figures rest on
+the placement and clock tree of 7f48591; the next routed database with this
+grid must confirm them.
