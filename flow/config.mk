@@ -40,9 +40,6 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 # Register arrays become flops before the memory passes, so that every flop keeps its RTL name.
 export SYNTH_CANONICALIZE_TCL = flow/synth_arrays.tcl
 
-# The stock synthesis script runs inside one that gives ABC a delay target.
-export SYNTH_SCRIPT = flow/synth.tcl
-
 # The platform assigns DONT_USE_CELLS after this file is read, so only an override holds. DFFHQx4 has no
 # scan twin. ICG stays barred so that no tool adds a clock gate; the instantiated ICGx1 is kept as it is.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*

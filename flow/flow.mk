@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 OPENROAD_PYTHON = openroad -no_splash -threads $(NUM_CORES) -python -exit
 
 FLOW_SDC_FILES       := $(wildcard constraints/*.sdc)
-FLOW_SYNTH_FILES     := flow/config.mk flow/design_files.py flow/synth.tcl flow/synth_arrays.tcl flow/check_sdc.tcl flow/endpoints.tcl $(FLOW_SDC_FILES)
+FLOW_SYNTH_FILES     := flow/config.mk flow/design_files.py flow/synth_arrays.tcl flow/check_sdc.tcl flow/endpoints.tcl $(FLOW_SDC_FILES)
 FLOW_FLOORPLAN_FILES := flow/config.mk flow/pins.tcl flow/macros.tcl flow/macros_check.tcl flow/floorplan_post.tcl \
                         flow/endpoints.tcl flow/scan_replace.tcl flow/pdn.tcl flow/pdn_post.tcl $(FLOW_SDC_FILES)
 FLOW_GLOBAL_FILES    := flow/config.mk $(FLOW_SDC_FILES)

@@ -166,3 +166,73 @@ out of main again, and main's flow maps with the stock script, whose
 netlist routed clean (detailed_route.rst). The finding stands: the
 stock mapping leaves the SAD arrays, the full-level compare and the SATD
 terms with ripple carries and little room for wires.
+
+Target of 560 ps with the early compare
+---------------------------------------
+
+The next build (build from an empty folder at 68a29df) took the target of
+560 ps together with the RTL change of ee9c812, which takes the sum of the
+two halves off the full-level compare's select, and a slew margin of 30%
+for repair on the global routes. Synthesis gave 178,694 cells and 36,663
+um2. Placement and the tree, with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree, after repair
+     - stock script (7f48591)
+     - ``map -D 480`` (cd99e32)
+     - ``map -D 560`` and early compare (68a29df)
+   * - setup WNS
+     - -24.7 ps
+     - -41.8 ps
+     - -8.2 ps
+   * - setup TNS
+     - -2.07 ns
+     - -0.49 ns
+     - -0.24 ns
+   * - hold
+     - -0.58 ps
+     - +2.7 ps (3,231 buffers, bound)
+     - +3.5 ps (3,082 buffers, bound)
+
+The global router did not converge here either: 30 extra passes, then the
+non-default rule taken off ``clknet_0_clk`` for a second round, at which
+point the run was stopped (1 h 10 min in the stage). This time the router's
+congestion reports, written every five passes, were read. Summed over each
+report, by 25 um square:
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - gcells over capacity
+     - overflow
+     - worst squares (x, y of the corner, um: overflow)
+   * - stock script (7f48591), pass 10
+     - 8
+     - 8
+     - (275, 25): 6, (275, 50): 2
+   * - ``map -D 480``, pass 25
+     - 399
+     - 427
+     - (200, 25): 80, (200, 50): 78, (175, 100): 76, (200, 75): 55
+   * - ``map -D 560``, pass 25
+     - 261
+     - 275
+     - (175, 100): 62, (200, 75): 58, (200, 25): 52, (200, 50): 41
+
+Every crowded gcell lies in x = 175 to 225 um, the gap between the F bank
+pairs and the region buffers above it, and the nets named in them are the
+F banks' read data (``u_ref_full_bank*.read_data``) and the bank select and
+byte rotation logic between the banks and the region registers. With a
+required time, ABC maps that logic with more parallel cells and wires than
+the stock script's area recovery leaves, in the one channel that all 512
+read bits cross. The pin count per 25 um square agrees: the stock netlist's
+busiest square holds 16,326 pins and the 560 ps netlist's 17,427, although
+the latter has 4% fewer pins in all (692,133 against 720,892).
+
+A delay target for the whole flat netlist therefore crowds the F channel,
+and the flow maps with the stock script again. The early compare stays,
+since it shortens the path that the target was meant for without adding
+wires, and the SAD pair stage is left to the clock balance and repair.
