@@ -209,3 +209,68 @@ estimate_parasitics -placement
 report_worst_slack -max
 set means [lsort -real [dict values [clock_leaves]]]
 puts [format "clock balance: %d buffers, leaf means now %.0f to %.0f ps" $::balance_buffers [lindex $means 0] [lindex $means end]]
+
+# LAUNCH STAGES FOR SETUP
+# A balancing chain brings a leaf to the target, and where that leaf launches a failing path into registers
+# that arrive earlier, the chain's delay comes off the path. On the routed database of 7f48591 the SAD pair
+# stage missed setup by 41 ps, launched from band selects behind five balance stages (clock at 500 ps) into
+# pair registers clocked at 423 ps. Such a leaf loses a stage at a time while the paths that its registers
+# capture keep the margin below in setup, and the functional paths that they launch keep a positive hold
+# slack. Shift paths into the next register's scan input are left to hold repair, which delays them at
+# that pin alone.
+# The path ends that find_timing_paths returns are freed by its next call, so each slack is read at once.
+proc worst_path_slack {args} {
+  set ends [sta::find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return 1e3
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+proc worst_functional_hold {clock_pins} {
+  foreach end [sta::find_timing_paths -from $clock_pins -path_delay min -group_path_count 200 -endpoint_path_count 1] {
+    if {![regexp {/(SI|SE)$} [get_full_name [sta::get_property $end endpoint]]]} {
+      return [expr {[$end slack] * 1e12}]
+    }
+  }
+  return 1e3
+}
+
+set setup_margin 20.0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  estimate_parasitics -placement
+  set candidates [dict create]
+  foreach end [sta::find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0] {
+    set start [sta::get_property $end startpoint]
+    if {$start eq "" || [$start is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$start instance]]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match balance_* [[$driver getInst] getName]]} continue
+    dict set candidates [$net getName] 1
+  }
+  set removed 0
+  foreach net_name [dict keys $candidates] {
+    set net [$block findNet $net_name]
+    set clock_pins {}
+    set data_pins {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name [[$iterm getInst] getName]
+      lappend clock_pins {*}[get_pins "$name/CLK"]
+      lappend data_pins {*}[get_pins "$name/D"]
+    }
+    if {![llength $clock_pins]} continue
+    if {[worst_path_slack -from $clock_pins -path_delay max] >= 0} continue
+    if {[worst_path_slack -to $data_pins -path_delay max] - $step < $setup_margin} continue
+    if {[worst_functional_hold $clock_pins] - $step < 0} continue
+    if {[remove_balance_stage $net]} {
+      incr removed
+    }
+  }
+  puts "clock balance: setup pass $pass, [dict size $candidates] launching leaves behind balance stages, $removed stages removed"
+  if {!$removed} break
+}
+estimate_parasitics -placement
+report_worst_slack -max
