@@ -498,3 +498,69 @@ root alone costs about 100 ps at SS. Quarter bank 1 came out latest of all
 power at SS (default activity). The database of this run is an
 experiment on the older netlist and was not routed. The same scripts build
 the tree of the next build.
+
+Launch stages taken off for setup
+---------------------------------
+
+On the routed database of 7f48591 the SAD pair stage of the full
+refinement missed setup by 41.4 ps after the ECO. The path report, read
+with sign-off's extracted parasitics and constraints, shows where the time
+went:
+
+.. code-block:: text
+
+     1    1.0   12.1   26.5  383.4 ^ balance_1873/Y (BUFx4_ASAP7_75t_L)
+     ...                                      (four more balance stages)
+     9    7.1   29.3   36.1  498.7 ^ balance_1877/Y (BUFx4_ASAP7_75t_L)
+                29.3    0.7  499.5 ^ u_full.score_select[1][4]$_SDFF_PP0_/CLK (SDFHx4_ASAP7_75t_SL)
+     ...
+                16.7    0.5 1363.6 ^ u_full.u_sad.pair_sum[10][7]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     -41.4   slack (VIOLATED)
+
+The band selects are launched from a free leaf that the balancing brought
+to its target with five BUFx4 stages, 499.5 ps after the port, while the
+pair registers behind their clock gate are clocked at 422.6 ps. The path
+lost 77 ps to skew that the balance added.
+
+``flow/clock_balance.tcl`` now ends with a pass that takes balance stages
+off such leaves. The leaves that launch the 400 worst failing setup paths
+and sit behind a balance chain are candidates. A leaf loses one stage
+(about 25 ps) when the setup paths that its registers capture at D keep
+20 ps after the change and its worst functional hold path keeps a positive
+slack. Shift paths into scan inputs are not counted, because hold repair
+delays them at the scan input alone. The pass repeats up to four times.
+
+A first version counted the shift paths too. On the tree database of the
+560 ps trial (after hold repair) it rejected nearly every leaf, with
+worst hold slacks of 15 to 34 ps to scan inputs against 24 to 81 ps to
+data inputs. That version was not used.
+
+In the stage of the build with the stock script and the early compare
+(stage scripts of 0a82a45, 8 threads), the pass took off 24, 20, 17 and 15
+stages in its four rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree, after repair (placement parasitics)
+     - 7f48591
+     - stock script, early compare, launch stages (0a82a45)
+   * - setup WNS
+     - -24.8 ps
+     - -25.3 ps (``u_input.u_current.quarter_rows[2][7]``)
+   * - setup TNS
+     - -2.07 ns
+     - -0.078 ns
+   * - failing setup ends after repair
+     - 247 (worst ``u_full.best_sad[11]``)
+     - 5
+   * - hold
+     - -0.58 ps (3,141 buffers, bound)
+     - -3.2 ps at a scan input of the F write buffer (3,125 buffers, bound)
+   * - balance buffers, leaf means
+     - 3,163, 455 to 520 ps
+     - 3,037 before the pass, 449 to 516 ps
+
+The setup total after the tree fell to a 27th. The part due to the
+early compare and the part due to the launch stages were not separated.
+The effect on the SAD pair stage is judged on the routed database.

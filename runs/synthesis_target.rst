@@ -184,7 +184,7 @@ um2. Placement and the tree, with placement parasitics:
      - ``map -D 480`` (cd99e32)
      - ``map -D 560`` and early compare (68a29df)
    * - setup WNS
-     - -24.7 ps
+     - -24.8 ps
      - -41.8 ps
      - -8.2 ps
    * - setup TNS
