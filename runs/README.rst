@@ -329,3 +329,33 @@ the placed database of 72f9bc2.
      - n/r
      - NDR taken off four clock nets
      - synthesis_target.rst
+   * - ECO with sizing and rerouting, trial
+     - routed database of 7f48591 (copy)
+     - detailed route of the ECO, stopped at 40%
+     - -9.0 (repair's estimate)
+     - -0.087 (repair's estimate)
+     - +5.2 (repair's estimate, 6 hold buffers)
+     - n/r
+     - 2,313,341 at 30% of the first pass
+     - the router routed all 2,000,821 guides again over the old wires
+     - eco.rst
+   * - synthesis with a 560 ps ABC target and the early compare
+     - 68a29df (build from an empty folder)
+     - global route, stopped in the second round of extra passes
+     - -8.2 after the tree
+     - -0.24 after the tree
+     - +3.5 after the tree (3,082 buffers, bound)
+     - 261 gcells over capacity at pass 25, all in the F channel
+     - n/r
+     - 178,694 cells synthesized, 36,663 um2
+     - synthesis_target.rst
+   * - stock synthesis, early compare, launch stages, M9 fingers
+     - 0a82a45 stage scripts (build from an empty folder)
+     - global route, stopped in hold repair
+     - -25.3 after the tree, -62.6 after setup repair on the global routes
+     - -0.078 after the tree, -9.67 on the global routes
+     - -3.2 after the tree (3,125 buffers, bound); -69.0 at a scan input in hold repair
+     - 0
+     - n/r
+     - 2.05 m of global wire
+     - clock_tree.rst, global_route.rst

@@ -472,3 +472,60 @@ mercy of the router's detours. That path has to be placed and buffered for
 its own sake before routing: on 9e4eea4 it ran through a buffer at the east
 edge and back. This database lies in the build folder of main and has not
 been routed.
+
+Stock synthesis, early compare and launch stages: the global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A build from an empty folder with the stage scripts of 0a82a45 (stock ABC
+script, the early compare of ee9c812, the M9 fingers of 9702ac9, a 30%
+slew margin for repair on the global routes and the launch-stage pass after
+the tree; 6 threads to the tree, 8 from there) routed globally in the same
+11 extra passes as 7f48591:
+
+.. code-block:: text
+
+   Total          9398524       2947547           31.36%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2049826 um
+   tns max -93582.39   wns max -255.86   worst slack min -132.68   (before repair)
+   [INFO RSZ-0034] Found 332 slew violations.
+   final |  0 | 2377 | 21 | 3 | 48 | +0.0% | -62.628 | -2865.5 | -9667.9 | 778 | u_full.u_sad.pair_sum\[17\]\[8\]$_DFF_P_/D
+   [INFO RSZ-0046] Found 8523 endpoints with hold violations.
+   2660 | 124 | 582 | 0 | +0.8% | -68.951 | -220.985 | u_full.column_valid[1]$_SDFF_PN0_/SI
+
+.. list-table::
+   :header-rows: 1
+
+   * - global routes, before hold repair
+     - 7f48591
+     - 0a82a45 stage scripts
+   * - overflow
+     - 0
+     - 0
+   * - setup WNS before repair
+     - -373.6 ps
+     - -255.9 ps
+   * - setup TNS before repair
+     - -114.4 ns
+     - -93.6 ns
+   * - setup WNS after setup repair
+     - -137.5 ps (``u_full.best_sad``)
+     - -62.6 ps (``u_full.u_sad.pair_sum``)
+   * - setup TNS after setup repair
+     - -31.3 ns (1,452 failing ends)
+     - -9.67 ns (778 failing ends)
+   * - hold before hold repair
+     - -60.4 ps
+     - -132.7 ps
+
+Setup after setup repair on the global routes is less than half of the
+stock build's, with the same router effort and no overflow. The compare is
+no longer the worst end; the SAD pair stage is (-62.6 ps), followed by
+778 failing ends in all. Hold before repair is worse (-132.7 against -60.4
+ps), which is the price of the launch stages taken off after the tree, and
+hold repair then ran as in C8: from about pass 400 its worst end stayed at
+a scan input, ``u_full.column_valid[1]/SI`` at -69.0 ps, and the buffer
+count rose and fell with no gain in the worst slack for more than 2,000
+passes. Why no delay goes in at that scan input was not traced before the
+session ended. The stage was stopped in that loop, before its last setup
+round, so this record has no end-of-stage figure, and the database was not
+routed in detail.
