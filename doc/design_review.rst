@@ -130,7 +130,7 @@ miss is still open and stands in signoff/pending.
    * - C7
      - On the global routes hold repair took setup from -22.5 to -133.9 ps.
      - serious
-     - Routed afresh, that database had hold buffers on 11 of its 200 worst setup paths, all into the write data of F bank 0, and the rest of the loss came from legalization and rerouting after the buffers went in. The new tree meets hold at the tree stage, and the global-route stage ends with a resizing and flavour round under the hold margin that adds no cell. On the next build the stage ends at setup -64.6 ps (TNS -3.5 ns, was -16.3 ns), with the left neighbour's vector worst. On the build from an empty folder at 7f48591 the stage ended at -153.6 ps, worst on the full-level compare, whose select came through the sum of the two halves; with the compare restructured (ee9c812) and the launch stages taken off after the tree, setup repair on the global routes reaches -62.6 ps (TNS -9.67 ns, was -31.3 ns) before hold repair.
+     - Routed afresh, that database had hold buffers on 11 of its 200 worst setup paths, all into the write data of F bank 0, and the rest of the loss came from legalization and rerouting after the buffers went in. The new tree meets hold at the tree stage, and the global-route stage ends with a resizing and flavour round under the hold margin that adds no cell. On the next build the stage ends at setup -64.6 ps (TNS -3.5 ns, was -16.3 ns), with the left neighbour's vector worst. On the build from an empty folder at 7f48591 the stage ended at -153.6 ps, worst on the full-level compare, whose select came through the sum of the two halves; with the compare restructured (ee9c812) and the launch stages taken off after the tree, setup repair on the global routes reaches -62.6 ps (TNS -9.67 ns, was -31.3 ns) before hold repair; hold repair takes it to -212.1 ps and the resizing round back to -59.9 ps (TNS -1.48 ns).
      - the global-route record of the next build; sign-off slack
    * - C8
      - Hold repair ran to its buffer bound around one end.

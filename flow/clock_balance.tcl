@@ -217,7 +217,9 @@ puts [format "clock balance: %d buffers, leaf means now %.0f to %.0f ps" $::bala
 # pair registers clocked at 423 ps. Such a leaf loses a stage at a time while the paths that its registers
 # capture keep the margin below in setup, and the functional paths that they launch keep a positive hold
 # slack. Shift paths into the next register's scan input are left to hold repair, which delays them at
-# that pin alone.
+# that pin alone. The last stage of a chain, which stands among the sinks, always stays: on the global
+# routes of 0a82a45, leaves that had lost it hung their registers on the tree's upper nets, whose other
+# leaf buffers then saw input slews of up to 522 ps.
 # The path ends that find_timing_paths returns are freed by its next call, so each slack is read at once.
 proc worst_path_slack {args} {
   set ends [sta::find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
@@ -225,6 +227,17 @@ proc worst_path_slack {args} {
     return 1e3
   }
   return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+proc balance_stages {net} {
+  set count 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match balance_* [[$driver getInst] getName]]} break
+    incr count
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $count
 }
 
 proc worst_functional_hold {clock_pins} {
@@ -253,6 +266,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   set removed 0
   foreach net_name [dict keys $candidates] {
     set net [$block findNet $net_name]
+    if {[balance_stages $net] < 2} continue
     set clock_pins {}
     set data_pins {}
     foreach iterm [$net getITerms] {

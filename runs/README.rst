@@ -351,11 +351,11 @@ the placed database of 72f9bc2.
      - synthesis_target.rst
    * - stock synthesis, early compare, launch stages, M9 fingers
      - 0a82a45 stage scripts (build from an empty folder)
-     - global route, stopped in hold repair
-     - -25.3 after the tree, -62.6 after setup repair on the global routes
-     - -0.078 after the tree, -9.67 on the global routes
-     - -3.2 after the tree (3,125 buffers, bound); -69.0 at a scan input in hold repair
+     - global route with repair
+     - -25.3 after the tree, -59.9 at the end of the global-route stage
+     - -0.078 after the tree, -1.48 at the end of the stage
+     - -3.2 after the tree (3,125 buffers, bound); -68.5 at the end (1,094 buffers, bound)
      - 0
      - n/r
-     - 2.05 m of global wire
+     - 2.05 m of global wire; clock-leaf input slews up to 522 ps
      - clock_tree.rst, global_route.rst

@@ -564,3 +564,10 @@ stages in its four rounds:
 The setup total after the tree fell to a 27th. The part due to the
 early compare and the part due to the launch stages were not separated.
 The effect on the SAD pair stage is judged on the routed database.
+
+The global routes of that build showed clock-tree leaf inputs at up to 522
+ps of slew, most likely where the pass had taken off the only stage of a
+chain and left the leaf's registers on an upper net of the tree
+(global_route.rst). The pass now keeps the last stage of every chain. On
+the tree database of 68a29df it then took off 6, 1 and 1 stages in its
+first three rounds, against 9, 2 and 1.

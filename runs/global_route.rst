@@ -525,7 +525,45 @@ ps), which is the price of the launch stages taken off after the tree, and
 hold repair then ran as in C8: from about pass 400 its worst end stayed at
 a scan input, ``u_full.column_valid[1]/SI`` at -69.0 ps, and the buffer
 count rose and fell with no gain in the worst slack for more than 2,000
-passes. Why no delay goes in at that scan input was not traced before the
-session ended. The stage was stopped in that loop, before its last setup
-round, so this record has no end-of-stage figure, and the database was not
-routed in detail.
+passes. Why no delay goes in at that scan input was not traced. The stage
+then ended with its bound reached (1,094 hold buffers) and its resizing
+round:
+
+.. code-block:: text
+
+   tns max -25393.63   wns max -212.13                          (after hold repair)
+   final |  0 | 1504 | 21 | 3 | 48 | +0.0% | -59.878 | -532.0 | -1949.6 | 239 | u_full.u_sad.pair_sum\[17\]\[8\]$_DFF_P_/D
+   tns max -1483.39    wns max -59.88    worst slack min -68.53   (end of stage)
+   u_full.column_valid[1]$_SDFF_PN0_/SI (SDFHx3_ASAP7_75t_L)  461.21  392.26  -68.95 (VIOLATED)
+   u_ref_full_bank2.u_macro/ce_in (fakeram_256x128)            471.63  417.25  -54.38 (VIOLATED)
+   clkbuf_leaf_104_clk_regs/A                                  320.00  521.98 -201.98 (VIOLATED)
+   clkbuf_u_ref_full_bank3.u_macro/A                           320.00  463.38 -143.38 (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - end of the global-route stage
+     - 7f48591
+     - 0a82a45 stage scripts
+   * - setup WNS
+     - -153.6 ps
+     - -59.9 ps (SAD pair stage)
+   * - setup TNS
+     - -14.0 ns
+     - -1.48 ns
+   * - hold
+     - -52.7 ps
+     - -68.5 ps (12 ends under 0: one scan input, F bank enables, write data and addresses, SATD row-above data)
+   * - slew
+     - 7 pins, data gates
+     - clock-tree leaf buffer inputs up to 522 ps and the F macros' clock buffers up to 463 ps, and data gates
+
+Setup at the end of the stage is 94 ps better and the total a ninth of the
+stock build's. Hold repair again took setup from -62.6 to -212.1 ps, which
+the resizing round won back (C7). The new clock slews are most likely
+the launch pass's: where it takes off the only stage of a chain, the leaf's
+registers hang on an upper net of the tree, beside other leaf buffers. That
+cause was read from the pass and not confirmed on the database. The pass
+now keeps the last stage of every chain. The stage took 1 h 35 min at 8
+threads, and the database was not routed in detail, since that change
+reruns the tree.
