@@ -136,6 +136,90 @@ foreach pin $::macro_clock_pins {
   puts "cts: [[$pin getInst] getName] clocked by $name from [$parent getName]"
 }
 
+# BRANCH WIRES
+# Moved to their registers, a few leaf buffers ended over 100 um from the branch buffer that feeds them,
+# on a net that also reaches the F macros' clock buffers. On the global routes of 0a82a45 that net had a
+# slew of 513 ps and a wire delay of 171 ps at the fast corner, and the two worst hold ends sat behind it.
+# A tree buffer farther than 60 um from its driver is fed instead from the nearest buffer of the same
+# depth under the same gate, so the tree keeps its depth and the balancing below evens the arrivals.
+set branch_limit [expr {60 * $dbu}]
+set depth [dict create]
+set domain [dict create]
+set branches [dict create]
+set pending [list [list [$block findNet clk] 0 port]]
+while {[llength $pending]} {
+  lassign [lindex $pending 0] net level gate
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {[string match BUF* $master]} {
+      dict set depth $inst [expr {$level + 1}]
+      dict set domain $inst $gate
+      lappend pending [list [$output getNet] [expr {$level + 1}] $gate]
+    } elseif {[string match ICG* $master]} {
+      lappend pending [list [$output getNet] [expr {$level + 1}] [$inst getName]]
+    }
+  }
+}
+dict for {inst level} $depth {
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[dict exists $depth [$iterm getInst]]} {
+      dict lappend branches [list [dict get $domain $inst] $level] $inst
+      break
+    }
+  }
+}
+
+set moved_loads 0
+set worst 0
+dict for {inst level} $depth {
+  set input [$inst findITerm A]
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![dict exists $depth [$driver getInst]]} continue
+  lassign [$input getAvgXY] found x y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {$distance > $branch_limit} {
+    set key [list [dict get $domain [$driver getInst]] [expr {$level - 1}]]
+    foreach candidate [dict get $branches $key] {
+      lassign [[$candidate getFirstOutput] getAvgXY] found candidate_x candidate_y
+      set candidate_distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
+      if {$candidate_distance < $distance} {
+        set distance $candidate_distance
+        set driver [$candidate getFirstOutput]
+      }
+    }
+    if {[$driver getNet] ne [$input getNet]} {
+      $input disconnect
+      $input connect [$driver getNet]
+      incr moved_loads
+    }
+    if {$distance > $branch_limit} {
+      puts "cts: [$inst getName] stays [expr {$distance / $dbu}] um from its feed [[$driver getInst] getName]"
+    }
+  }
+  set worst [expr {max($worst, $distance)}]
+}
+
+# A branch left without loads is taken out.
+set emptied 0
+dict for {key insts} $branches {
+  foreach inst $insts {
+    set net [[$inst getFirstOutput] getNet]
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr emptied
+    }
+  }
+}
+puts "cts: $moved_loads tree buffers fed from a nearer branch, $emptied empty branches removed,\
+  longest branch wire now [expr {$worst / $dbu}] um"
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean clock arrival at the registers, so the SDC is read again.
 set ::clock_tree_built 1
