@@ -110,12 +110,12 @@ miss is still open and stands in signoff/pending.
    * - C3
      - VSS dropped 3.31% against 2.4% at a tree buffer between the F bank pairs.
      - serious
-     - The cause was a VSS rail on the first row above the F banks with no via to M5 over 50 um, because the SRAM grid's halo covered half of it. The SRAM halo is now 0.1 um smaller than the rows', and the west edge gets one more VSS strap on M5 and M7. On the routed database of 7f48591, built with that grid, sign-off gives VSS 2.44% against 2.4% at a clock buffer on the west edge, 75 um from the nearest VSS column, and VDD 2.22%. M9 fingers without a bump at both edges and in every gap between columns even out the M8 straps of each net; on copies of that database with the fingers added, sign-off gives VSS 2.32% and VDD 2.15%. The fingers are in flow/pdn.tcl and not yet routed.
+     - The cause was a VSS rail on the first row above the F banks with no via to M5 over 50 um, because the SRAM grid's halo covered half of it. The SRAM halo is now 0.1 um smaller than the rows', and the west edge gets one more VSS strap on M5 and M7. On the routed database of 7f48591, built with that grid, sign-off gives VSS 2.44% against 2.4% at a clock buffer on the west edge, 75 um from the nearest VSS column, and VDD 2.22%. M9 fingers without a bump at both edges and in every gap between columns even out the M8 straps of each net; on copies of that database with the fingers added, sign-off gives VSS 2.32% and VDD 2.15%, and the project's maps at 1.25 times give VSS 2.74% and VDD 2.57% against 3%. The fingers are in flow/pdn.tcl and not yet routed.
      - runs/power_grid.rst; sign-off ir and ``make ir-maps`` on the next routed database
    * - C4
      - The one-cycle F read missed by 30.6 ps at SS.
      - serious
-     - On the worst path the F macro's clock came 82 ps after the region register's, behind four balancing buffers, and the read also held about 330 ps of wire delay at the macro output and after one buffer. The F and H macros are now balanced to 50 ps before the registers. The wire is not yet mended.
+     - On the worst path the F macro's clock came 82 ps after the region register's, behind four balancing buffers, and the read also held about 330 ps of wire delay at the macro output and after one buffer. The F and H macros are now balanced to 50 ps before the registers. The wire is not yet mended. On the global routes of 0a82a45 the F macros' clock buffers hung on the long branch net of C8 and were clocked at up to 630 ps. With that branch mended (7a1d2bf), no F read is among the 6 failing setup ends at the end of the global-route stage; the routed figure is still to come.
      - sign-off slack at SS on the next routed database
    * - C5
      - Bits of the half-level bounds were constant and had no reset, so 31 next states of the netlist differed from the RTL.
@@ -130,10 +130,10 @@ miss is still open and stands in signoff/pending.
    * - C7
      - On the global routes hold repair took setup from -22.5 to -133.9 ps.
      - serious
-     - Routed afresh, that database had hold buffers on 11 of its 200 worst setup paths, all into the write data of F bank 0, and the rest of the loss came from legalization and rerouting after the buffers went in. The new tree meets hold at the tree stage, and the global-route stage ends with a resizing and flavour round under the hold margin that adds no cell. On the next build the stage ends at setup -64.6 ps (TNS -3.5 ns, was -16.3 ns), with the left neighbour's vector worst. On the build from an empty folder at 7f48591 the stage ended at -153.6 ps, worst on the full-level compare, whose select came through the sum of the two halves; with the compare restructured (ee9c812) and the launch stages taken off after the tree, setup repair on the global routes reaches -62.6 ps (TNS -9.67 ns, was -31.3 ns) before hold repair; hold repair takes it to -212.1 ps and the resizing round back to -59.9 ps (TNS -1.48 ns).
+     - Routed afresh, that database had hold buffers on 11 of its 200 worst setup paths, all into the write data of F bank 0, and the rest of the loss came from legalization and rerouting after the buffers went in. The new tree meets hold at the tree stage, and the global-route stage ends with a resizing and flavour round under the hold margin that adds no cell. On the next build the stage ends at setup -64.6 ps (TNS -3.5 ns, was -16.3 ns), with the left neighbour's vector worst. On the build from an empty folder at 7f48591 the stage ended at -153.6 ps, worst on the full-level compare, whose select came through the sum of the two halves; with the compare restructured (ee9c812) and the launch stages taken off after the tree, setup repair on the global routes reaches -62.6 ps (TNS -9.67 ns, was -31.3 ns) before hold repair; hold repair takes it to -212.1 ps and the resizing round back to -59.9 ps (TNS -1.48 ns). With the tree's branch wires mended (7a1d2bf), setup repair reaches -26.9 ps, hold repair takes it to -81.7 ps, and the stage ends at -18.5 ps (TNS -0.062 ns, 6 failing ends). Hold repair still costs setup that the resizing round must win back.
      - the global-route record of the next build; sign-off slack
    * - C8
      - Hold repair ran to its buffer bound around one end.
      - minor
-     - The ends were the first register of a chain on an unbuffered scan port (now buffered with the chain) and, on the new tree, the write data of H bank 0, which meets hold at +8.6 ps but not the repair margin of 20 ps without losing setup. On the global routes of the next build the end is the full refinement's running minimum (``u_full.best_sad``, -58.9 ps), captured behind a leaf buffer whose input wire is 92 ps long at FF; a repeater on such wires is the next step. Each log now lists the ends left under the margin. On the global routes of the build with the stage scripts of 0a82a45 the end is a scan input, ``u_full.column_valid[1]/SI`` at -69.0 ps, where hold repair inserted and removed buffers for more than 2,000 passes without a gain; the cause is not yet traced.
+     - The ends were the first register of a chain on an unbuffered scan port (now buffered with the chain) and, on the new tree, the write data of H bank 0, which meets hold at +8.6 ps but not the repair margin of 20 ps without losing setup. On the global routes of the next build the end is the full refinement's running minimum (``u_full.best_sad``, -58.9 ps), captured behind a leaf buffer whose input wire is 92 ps long at FF; a repeater on such wires is the next step. Each log now lists the ends left under the margin. On the global routes of the build with the stage scripts of 0a82a45 the end is a scan input, ``u_full.column_valid[1]/SI`` at -69.0 ps, where hold repair inserted and removed buffers for more than 2,000 passes without a gain. Its capture clock came 190 ps after its launch, behind a branch net of the tree that fed two leaf buffers 130 and 134 um away (slew 522 ps at SS). A tree buffer over 60 um from its driver is now fed from the nearest branch of the same depth (7a1d2bf); on the global routes of that build hold repair starts at -9.4 ps, meets hold within 60 passes, and the stage ends at +5.2 ps with no end under 0. The repair still spends its bound on the 20 ps margin.
      - the repair logs of the tree and global-route stages

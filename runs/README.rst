@@ -359,3 +359,13 @@ the placed database of 72f9bc2.
      - n/r
      - 2.05 m of global wire; clock-leaf input slews up to 522 ps
      - clock_tree.rst, global_route.rst
+   * - branch wires of the tree fed from the nearest branch
+     - 7a1d2bf (netlist and placement as 0a82a45)
+     - global route with repair
+     - -26.1 after the tree, -18.5 at the end of the global-route stage
+     - -0.113 after the tree, -0.062 at the end of the stage
+     - +2.35 after the tree (3,126 buffers, bound); +5.2 at the end (1,060 buffers, bound)
+     - 0
+     - n/r
+     - 2.02 m of global wire; tree input slews at most 104 ps at SS
+     - clock_tree.rst, global_route.rst

@@ -571,3 +571,73 @@ chain and left the leaf's registers on an upper net of the tree
 (global_route.rst). The pass now keeps the last stage of every chain. On
 the tree database of 68a29df it then took off 6, 1 and 1 stages in its
 first three rounds, against 9, 2 and 1.
+
+Branch wires
+------------
+
+The 522 ps slews had another cause. A probe on the global routes of that
+build (stage scripts of 0a82a45) read the slew at every tree buffer input
+at the slow corner. The 21 inputs over 150 ps all hang on a few branch nets,
+and the worst net feeds leaves that the tree stage had moved to their
+registers, more than 100 um from the branch buffer:
+
+.. code-block:: text
+
+   slew (ps)  input                              fed by                   wire (um)
+   522.0      clkbuf_leaf_104_clk_regs           clkbuf_4_11_0_clk_regs   130.3
+   521.8      clkbuf_leaf_103_clk_regs           clkbuf_4_11_0_clk_regs   134.0
+   463.4      clkbuf_u_ref_full_bank3.u_macro    clkbuf_4_11_0_clk_regs    90.3
+   458.8      clkbuf_u_ref_full_bank2.u_macro    clkbuf_4_11_0_clk_regs    85.2
+   399.9      clkbuf_u_ref_full_bank1.u_macro    clkbuf_4_11_0_clk_regs    42.9
+   392.3      clkbuf_u_ref_full_bank0.u_macro    clkbuf_4_11_0_clk_regs    37.8
+
+That one net (17 loads, 81 fF) took 174 ps of wire to leaf 103 at SS and
+171 ps at FF, and it lies behind the worst ends of that stage on both
+checks. The SAD pair stage (-59.9 ps) is launched from leaf 103 at 658 ps.
+The looping hold end (``u_full.column_valid[1]/SI``, -68.5 ps) is captured
+behind leaf 103 while its launch comes from a leaf 190 ps earlier, and the F
+bank enable (-53.0 ps) is captured behind the F macro buffers on the same
+net. Taking off stages had no part in it, so the launch pass keeps its
+rule from 8bbb502 only as a precaution.
+
+The tree stage now ends its buffer moves with a pass over the branch
+wires. A tree buffer more than 60 um from its feed is fed instead from the
+nearest buffer of the same depth under the same clock gate, so the tree
+keeps its depth and the balancing evens out the arrivals.
+
+In the build of 7a1d2bf (same netlist and placement as 0a82a45, 8
+threads) the pass fed 35 tree buffers from a nearer branch. Afterwards 30
+tree loads are still 60 to 111 um from their driver, where no branch of
+their depth lies nearer: the F and Q macro buffers at the south edge (83
+to 94 um) and leaves of the F region and the SATD unit. The longest, 111
+um, is ``clkbuf_leaf_177_clk_regs`` on the net of another leaf buffer,
+``clkbuf_leaf_34_clk_regs``. The pass runs before the balancing removes
+the tree builder's latency buffers, so a buffer that it found under a
+latency buffer (``clkbuf_4_14_0_clk_regs_part2``) hangs on that buffer's
+driver afterwards, 73 um away. The stage then ran as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree, after repair (placement parasitics)
+     - 0a82a45 stage scripts
+     - 7a1d2bf
+   * - setup WNS
+     - -25.3 ps
+     - -26.1 ps
+   * - setup TNS
+     - -0.078 ns
+     - -0.113 ns
+   * - hold
+     - -3.2 ps (3,125 buffers, bound)
+     - +2.35 ps (3,126 buffers, bound)
+   * - balance buffers, leaf means
+     - 3,037 before the launch pass, 449 to 516 ps
+     - 3,072 before the launch pass, 459 to 527 ps
+   * - launch pass, stages removed
+     - 24, 20, 17, 15
+     - 15, 11, 6, 3
+
+The tree stage looks the same in its own figures, because placement
+parasitics with the M5 clock estimate hide a long branch. The gain shows
+on the global routes (global_route.rst).

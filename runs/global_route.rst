@@ -563,7 +563,74 @@ stock build's. Hold repair again took setup from -62.6 to -212.1 ps, which
 the resizing round won back (C7). The new clock slews are most likely
 the launch pass's: where it takes off the only stage of a chain, the leaf's
 registers hang on an upper net of the tree, beside other leaf buffers. That
-cause was read from the pass and not confirmed on the database. The pass
+cause was read from the pass and not confirmed on the database. A probe
+later showed another cause ("Branch wires of the tree" below). The pass
 now keeps the last stage of every chain. The stage took 1 h 35 min at 8
 threads, and the database was not routed in detail, since that change
 reruns the tree.
+
+Branch wires of the tree
+------------------------
+
+The looping end of C8 and the worst setup end of the stage above both sat
+behind one branch net of the tree, ``clknet_4_11_0_clk_regs``, which fed
+two leaf buffers 130 and 134 um away and the four F macro clock buffers
+(clock_tree.rst, "Branch wires"). A probe on those global routes read:
+
+.. code-block:: text
+
+   clkbuf_4_11_0_clk_regs/Y (BUFx12f)  17 loads  81.1 fF
+     clkbuf_leaf_103_clk_regs/A         slew 521.8  wire 174.1  at SS
+     clkbuf_leaf_103_clk_regs/A         slew 513.3  wire 171.1  at FF
+   hold  u_full.column_valid[1]/SI   launch clock 270.3, capture clock 460.6 (behind leaf 103)  -68.5
+   setup u_full.u_sad.pair_sum[17][8]/D   launched from u_full.band_half[1] behind leaf 103 at 658.0  -59.9
+   setup u_mbist.bist_fail[2]/D   F bank 2 clocked at 630.4 behind the same net
+
+The capture clock of the looping end came 190 ps after its launch clock.
+Why the repair's passes added no delay at that scan input was not traced
+in the repair's own steps. With the branch mended, the end does not fail.
+
+The tree stage of 7a1d2bf feeds each tree buffer over 60 um from its
+driver from the nearest branch of the same depth. Netlist and placement
+are those of 0a82a45 (the placement hash matched and the stage did not
+run again). The global routes then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global routes
+     - 0a82a45 stage scripts
+     - 7a1d2bf
+   * - before repair: setup WNS, TNS
+     - -255.9 ps, -93.6 ns
+     - -207.2 ps, -58.3 ns
+   * - before repair: hold
+     - -132.7 ps
+     - -9.4 ps
+   * - after setup repair
+     - -62.6 ps
+     - -26.9 ps
+   * - after hold repair
+     - -212.1 ps (1,094 buffers, bound)
+     - -81.7 ps (1,060 buffers, bound)
+   * - end of stage: setup WNS, TNS, failing ends
+     - -59.9 ps, -1.48 ns, 239
+     - -18.5 ps, -0.062 ns, 6
+   * - end of stage: hold
+     - -68.5 ps (12 ends)
+     - +5.2 ps (none under 0)
+   * - tree input slew at SS, worst
+     - 522 ps (21 inputs over 150 ps)
+     - 104 ps (none over 150 ps)
+   * - global wire, overflow
+     - 2.05 m, none
+     - 2.02 m, none
+
+Hold repair began at -9.4 ps and met hold within 60 passes. It then spent
+its bound on the 20 ps repair margin and took setup from -26.9 to -81.7
+ps, which the resizing round won back. The six failing setup ends are in
+the coarse search's SAD pairs from the window rows (-18.5 ps) and in the
+current block's quarter-level rows from the input beat (-14.2 ps). None
+is an F read (C4) or the full-level SAD pair stage. The stage took 60
+minutes at 8 threads. The database was not routed in detail in this
+session: a detailed route takes about four hours here.

@@ -285,3 +285,17 @@ M9 carries no signals, so the fingers change no placement or route. The
 VSS margin at the workload's power is 0.08 points, and the figures rest on
 the placement and clock tree of 7f48591; the next routed database with this
 grid must confirm them.
+
+The project's own map (``make ir-maps``) ran on the same copy with all the
+fingers, with the workload table of the sign-off run of 7f48591 scaled by
+1.25 (138.54 mW, 173.17 mW used). Both rails pass the 3% limit:
+
+.. code-block:: text
+
+   net   bumps   drop_mv   drop_pct verdict worst
+   VDD   16      17.97     2.57     PASS    u_cur_bank0.u_macro (99.1, 188.6)
+   VSS   12      19.21     2.74     PASS    clkbuf_1_0__f_u_coarse.u_window_gate.gated_clk_group28 (13.6, 131.8)
+
+The pictures in runs/ are still those of the 9e4eea4 database with the
+grid of 9822caf, because this copy is not a database that the flow built.
+They are redrawn on the next routed build.
