@@ -369,3 +369,13 @@ the placed database of 72f9bc2.
      - n/r
      - 2.02 m of global wire; tree input slews at most 104 ps at SS
      - clock_tree.rst, global_route.rst
+   * - detailed route of the 0a82a45 global routes
+     - 0a82a45 stage scripts
+     - ECO and final
+     - -59.8 after the ECO (extracted, ECO stage's own timing)
+     - -1.71
+     - -60.3
+     - n/a
+     - 0
+     - 1.70 m of wire; branch-net slews of 524 ps at two leaf inputs
+     - global_route.rst

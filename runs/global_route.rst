@@ -634,3 +634,16 @@ current block's quarter-level rows from the input beat (-14.2 ps). None
 is an F read (C4) or the full-level SAD pair stage. The stage took 60
 minutes at 8 threads. The database was not routed in detail in this
 session: a detailed route takes about four hours here.
+
+The global-route database of 0a82a45 was routed in detail in parallel
+(12 threads, 4 h 36 min, no violations left, 1.70 m of wire). After the
+ECO stage's 517 flavour swaps it reads setup -59.8 ps (TNS -1.71 ns) and
+hold -60.3 ps in its own timing on the extracted routes, and the branch net
+is just as slow there, so
+the slews are not an artefact of the global-route estimate:
+
+.. code-block:: text
+
+   clkbuf_leaf_104_clk_regs/A            320.00  524.49 -204.49 (VIOLATED)
+   clkbuf_leaf_103_clk_regs/A            320.00  524.31 -204.31 (VIOLATED)
+   clkbuf_u_ref_full_bank3.u_macro/A     320.00  463.00 -143.00 (VIOLATED)
