@@ -372,10 +372,10 @@ the placed database of 72f9bc2.
    * - detailed route of the 0a82a45 global routes
      - 0a82a45 stage scripts
      - ECO and final
-     - -59.8 after the ECO (extracted, ECO stage's own timing)
+     - -59.8 (sign-off slack at SS)
      - -1.71
      - -60.3
      - n/a
      - 0
-     - 1.70 m of wire; branch-net slews of 524 ps at two leaf inputs
+     - 1.70 m of wire; hold -60.3 ps at FF from sign-off; 20 slew pins, worst 517 ps at a leaf input
      - global_route.rst

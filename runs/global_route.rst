@@ -647,3 +647,19 @@ the slews are not an artefact of the global-route estimate:
    clkbuf_leaf_104_clk_regs/A            320.00  524.49 -204.49 (VIOLATED)
    clkbuf_leaf_103_clk_regs/A            320.00  524.31 -204.31 (VIOLATED)
    clkbuf_u_ref_full_bank3.u_macro/A     320.00  463.00 -143.00 (VIOLATED)
+
+Sign-off's slack and electrical checks on that database (``signoff run
+--only slack,electrical``, signoff 1.6d, SIGNOFF PARTIAL) read:
+
+.. code-block:: text
+
+   setup/func/SS   -59.8 ps  band_half[1] to u_full.u_sad.pair_sum[14][7]; 98 of 63,610 ends, 1.715 ns in all
+   hold/func/FF    -60.3 ps  g_full[2] pending to u_ref_full_bank2.u_macro/ce_in; 24 ends
+   hold/func/TT    -18.6 ps  current_load[0][2] to u_full.column_valid[1]/SI; 3 ends
+   slew            20 pins over 320 ps; worst clkbuf_leaf_104_clk_regs/A 516.7 ps at FF in capture
+
+Both hold ends and the worst slew pins lie behind the branch net that
+7a1d2bf mends. Slew pins fell from 96 on 7f48591 to 20 with the 30% slew
+margin on the global routes. This database is a trial of the 0a82a45 tree;
+signoff/pending still describes 7f48591, since neither is a whole
+``make signoff`` run and this one has the worse hold at FF.
