@@ -685,10 +685,15 @@ Repair and ECO
 Setup is repaired on the worst 5% of the failing ends after the tree and
 again on the global routes, where slew, capacitance and hold are repaired as
 well. After detailed routing, the ECO stage extracts the layout and repairs
-setup on every failing end by threshold-voltage swaps alone. The R, L and SL
-flavours of a cell have the same pins, so no net is routed again, and the
-stage fails if any instance changed more than its flavour. Hold misses left
-after routing have no ECO of their own.
+setup on every failing end by threshold-voltage swaps first. The R, L and SL
+flavours of a cell have the same pins, so no net is routed again, and that
+step fails if any instance changed more than its flavour. A second step
+loads the typical corner as well and repairs what is left on the extracted
+wires: a repeater halfway along each signal net whose far loads are over
+the slew limit, then setup by sizing, cloning and pin swaps, then hold with
+the HB cells and a 3 ps margin. The new cells are legalized with the
+fillers out, and only the nets left open are routed again, since every
+other net gives up its guides.
 
 Floorplan
 ---------

@@ -4,3 +4,4 @@ include flow/config.mk
 include flow/cts.mk
 include flow/route.mk
 include flow/detail_route.mk
+include flow/eco.mk

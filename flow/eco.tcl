@@ -87,4 +87,4 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $swaps threshold-voltage swaps made on the routed database"
-odb::write_db $routed $::env(RESULTS_DIR)/5_4_eco.odb
+odb::write_db $routed $::env(RESULTS_DIR)/5_4_eco_vt.odb

@@ -29,7 +29,7 @@ FLOW_PLACE_FILES     := flow/config.mk flow/place_repair.tcl flow/place_check.tc
 FLOW_CTS_FILES       := flow/cts.mk flow/cts_pre.tcl flow/scan_stitch.tcl flow/cts_post.tcl flow/clock_balance.tcl $(FLOW_SDC_FILES)
 FLOW_ROUTE_FILES     := flow/route.mk flow/global_route_post.tcl $(FLOW_SDC_FILES)
 FLOW_DETAIL_FILES    := flow/detail_route.mk flow/detail_route_pre.tcl
-FLOW_ECO_FILES       := flow/eco.tcl
+FLOW_ECO_FILES       := flow/eco.mk flow/eco.tcl flow/eco_repair.tcl
 FLOW_FINAL_FILES     := flow/route.mk flow/detail_route.mk flow/final_pre.tcl $(FLOW_SDC_FILES)
 
 .PHONY: synth floorplan place cts global-route route eco final gds ci-flow check-floorplan check-floorplan-fails check-flow-fails flow-inputs
@@ -131,6 +131,8 @@ $(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/route.done flow-inputs
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash
 	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES)
+	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_repair \
+	  NUM_CORES=$(ROUTE_CORES) CORNERS="slow typ fast"
 	touch $@
 
 eco: $(FLOW_STAMPS)/eco.done
