@@ -100,7 +100,7 @@ miss is still open and stands in signoff/pending.
    * - C1
      - The clock tree spent more than half the period. Register and macro clock pins were reached 485 to 663 ps after the port at SS, behind about 4,200 balancing buffers, because each of the 115 clock gates had a subtree sized by its group and the subtrees ended up to 200 ps apart. The tree drew 20.9 of the 117.3 mW of the cells, and the worst VSS point sat at a tree buffer.
      - serious
-     - Each gate is copied into compact groups of at most 32 registers within 30 um before the tree is built (1,497 gates), and the enables are repaired first. Register skew at the tree stage fell from 119.0 to 80.4 ps at SS and from 146.6 to 91.7 ps at FF, and mean insertion from 632 to 564 ps. Insertion is still over the working aim of 350 ps, with 3,142 balancing buffers, because the latest leaves lie far from a root at the middle of the core. On the routed database of 7f48591 the register skew is 154.8 ps at SS and the mean insertion 483 ps. The SAD pair stage there lost 77 ps to a launching leaf behind five balance stages, so the balancing now ends with a pass that takes stages off leaves that launch failing setup paths, where the captured paths keep 20 ps and functional hold stays positive; after the tree of the next build, setup TNS is -0.078 ns against -2.07.
+     - Each gate is copied into compact groups of at most 32 registers within 30 um before the tree is built (1,497 gates), and the enables are repaired first. Register skew at the tree stage fell from 119.0 to 80.4 ps at SS and from 146.6 to 91.7 ps at FF, and mean insertion from 632 to 564 ps. Insertion is still over the working aim of 350 ps, with 3,142 balancing buffers, because the latest leaves lie far from a root at the middle of the core. On the routed database of 7f48591 the register skew was 154.8 ps at SS and the mean insertion 483 ps; on that of 7a1d2bf, with the branch wires mended, 101.6 ps and 475.4 ps, with 3,035 balancing buffers and 23.9 mW of clock power (20% of the workload's). The SAD pair stage there lost 77 ps to a launching leaf behind five balance stages, so the balancing now ends with a pass that takes stages off leaves that launch failing setup paths, where the captured paths keep 20 ps and functional hold stays positive; after the tree of the next build, setup TNS is -0.078 ns against -2.07.
      - clock figures of ``make layout-checks`` (runs/clock_tree.rst, "Clock gates copied into register groups"); sign-off clocks and slack
    * - C2
      - Chains stitched by place before the tree joined registers of different leaves, and scan inputs led the hold misses at every corner.
@@ -110,13 +110,13 @@ miss is still open and stands in signoff/pending.
    * - C3
      - VSS dropped 3.31% against 2.4% at a tree buffer between the F bank pairs.
      - serious
-     - The cause was a VSS rail on the first row above the F banks with no via to M5 over 50 um, because the SRAM grid's halo covered half of it. The SRAM halo is now 0.1 um smaller than the rows', and the west edge gets one more VSS strap on M5 and M7. On the routed database of 7f48591, built with that grid, sign-off gives VSS 2.44% against 2.4% at a clock buffer on the west edge, 75 um from the nearest VSS column, and VDD 2.22%. M9 fingers without a bump at both edges and in every gap between columns even out the M8 straps of each net; on copies of that database with the fingers added, sign-off gives VSS 2.32% and VDD 2.15%, and the project's maps at 1.25 times give VSS 2.74% and VDD 2.57% against 3%. The fingers are in flow/pdn.tcl and not yet routed.
-     - runs/power_grid.rst; sign-off ir and ``make ir-maps`` on the next routed database
+     - The cause was a VSS rail on the first row above the F banks with no via to M5 over 50 um, because the SRAM grid's halo covered half of it. The SRAM halo is now 0.1 um smaller than the rows', and the west edge gets one more VSS strap on M5 and M7. On the routed database of 7f48591, built with that grid, sign-off gives VSS 2.44% against 2.4% at a clock buffer on the west edge, 75 um from the nearest VSS column, and VDD 2.22%. M9 fingers without a bump at both edges and in every gap between columns even out the M8 straps of each net; on copies of that database with the fingers added, sign-off gives VSS 2.32% and VDD 2.15%, and the project's maps at 1.25 times give VSS 2.74% and VDD 2.57% against 3%. The fingers are in flow/pdn.tcl. On the routed database of 7a1d2bf, the first built by the flow with them, sign-off gives VDD 2.14% and VSS 2.19% at 1.0 times, and the maps at 1.25 times give VDD 2.56% and VSS 2.61%.
+     - sign-off ir and ``make ir-maps`` on the routed database of 7a1d2bf (runs/power_grid.rst)
    * - C4
      - The one-cycle F read missed by 30.6 ps at SS.
      - serious
-     - On the worst path the F macro's clock came 82 ps after the region register's, behind four balancing buffers, and the read also held about 330 ps of wire delay at the macro output and after one buffer. The F and H macros are now balanced to 50 ps before the registers. The wire is not yet mended. On the global routes of 0a82a45 the F macros' clock buffers hung on the long branch net of C8 and were clocked at up to 630 ps. With that branch mended (7a1d2bf), no F read is among the 6 failing setup ends at the end of the global-route stage; the routed figure is still to come.
-     - sign-off slack at SS on the next routed database
+     - On the worst path the F macro's clock came 82 ps after the region register's, behind four balancing buffers, and the read also held about 330 ps of wire delay at the macro output and after one buffer. The F and H macros are now balanced to 50 ps before the registers. The wire is not yet mended. On the global routes of 0a82a45 the F macros' clock buffers hung on the long branch net of C8 and were clocked at up to 630 ps. With that branch mended (7a1d2bf), no F read is among the failing setup ends, on the global routes or in sign-off on the routed database (4 ends, all in the coarse lanes and the quarter-level rows).
+     - sign-off slack at SS on the routed database of 7a1d2bf
    * - C5
      - Bits of the half-level bounds were constant and had no reset, so 31 next states of the netlist differed from the RTL.
      - serious
@@ -130,7 +130,7 @@ miss is still open and stands in signoff/pending.
    * - C7
      - On the global routes hold repair took setup from -22.5 to -133.9 ps.
      - serious
-     - Routed afresh, that database had hold buffers on 11 of its 200 worst setup paths, all into the write data of F bank 0, and the rest of the loss came from legalization and rerouting after the buffers went in. The new tree meets hold at the tree stage, and the global-route stage ends with a resizing and flavour round under the hold margin that adds no cell. On the next build the stage ends at setup -64.6 ps (TNS -3.5 ns, was -16.3 ns), with the left neighbour's vector worst. On the build from an empty folder at 7f48591 the stage ended at -153.6 ps, worst on the full-level compare, whose select came through the sum of the two halves; with the compare restructured (ee9c812) and the launch stages taken off after the tree, setup repair on the global routes reaches -62.6 ps (TNS -9.67 ns, was -31.3 ns) before hold repair; hold repair takes it to -212.1 ps and the resizing round back to -59.9 ps (TNS -1.48 ns). With the tree's branch wires mended (7a1d2bf), setup repair reaches -26.9 ps, hold repair takes it to -81.7 ps, and the stage ends at -18.5 ps (TNS -0.062 ns, 6 failing ends). Hold repair still costs setup that the resizing round must win back.
+     - Routed afresh, that database had hold buffers on 11 of its 200 worst setup paths, all into the write data of F bank 0, and the rest of the loss came from legalization and rerouting after the buffers went in. The new tree meets hold at the tree stage, and the global-route stage ends with a resizing and flavour round under the hold margin that adds no cell. On the next build the stage ends at setup -64.6 ps (TNS -3.5 ns, was -16.3 ns), with the left neighbour's vector worst. On the build from an empty folder at 7f48591 the stage ended at -153.6 ps, worst on the full-level compare, whose select came through the sum of the two halves; with the compare restructured (ee9c812) and the launch stages taken off after the tree, setup repair on the global routes reaches -62.6 ps (TNS -9.67 ns, was -31.3 ns) before hold repair; hold repair takes it to -212.1 ps and the resizing round back to -59.9 ps (TNS -1.48 ns). With the tree's branch wires mended (7a1d2bf), setup repair reaches -26.9 ps, hold repair takes it to -81.7 ps, and the stage ends at -18.5 ps (TNS -0.062 ns, 6 failing ends); routed and after the ECO's flavour swaps, sign-off reads -12.6 ps on 4 ends. Hold repair still costs setup that the resizing round must win back. The ECO's repair step met setup on a copy of that routed database with 6 resizes and 5 pin swaps, and has not finished a run.
      - the global-route record of the next build; sign-off slack
    * - C8
      - Hold repair ran to its buffer bound around one end.

@@ -5,16 +5,16 @@ One row per run that decided something. Slack is at the slow corner with
 ideal clocks unless the stage says otherwise; "n/r" means the stage was not
 reached.
 
-layout_routed.png is drawn from the final GDS of the ``make signoff`` run of
-9e4eea4 by ``make layout-picture`` (flow/gds_picture.py) and copied here.
+layout_routed.png is drawn from the final GDS of the routed database of
+7a1d2bf by ``make layout-picture`` (flow/gds_picture.py) and copied here.
 ir_map_vdd.png and ir_map_vss.png are the maps that ``make ir-maps`` draws
-(flow/ir_map.tcl) at 1.25 times the workload's 136.5 mW on the routed
-database of 9e4eea4 with the grid of 9822caf rebuilt on it, blue at 0 mV and
-red at the limit of 21.0 mV (VDD 2.66%, VSS 2.71%, both worst at
-u_cur_bank0; runs/power_grid.rst). Black squares are the bumps, grey boxes
-the macros. pins_routed.png is drawn from the final database of that run by ``make
-pin-picture`` (flow/pin_picture.py) and copied here. layout_placed.png shows
-the placed database of 72f9bc2.
+(flow/ir_map.tcl) on the same database at 1.25 times the workload's 138.5
+mW, blue at 0 mV and red at the limit of 21.0 mV (VDD 2.56%, VSS 2.61%,
+both worst at u_cur_bank0; runs/power_grid.rst). Black squares are the
+bumps, grey boxes the macros. pins_routed.png is drawn from the final
+database of the ``make signoff`` run of 9e4eea4 by ``make pin-picture``
+(flow/pin_picture.py) and copied here. layout_placed.png shows the placed
+database of 72f9bc2.
 
 .. list-table::
    :header-rows: 1
@@ -377,5 +377,45 @@ the placed database of 72f9bc2.
      - -60.3
      - n/a
      - 0
-     - 1.70 m of wire; hold -60.3 ps at FF from sign-off; 20 slew pins, worst 517 ps at a leaf input
+     - 1.70 m of wire; hold -60.3 ps at FF from sign-off; 36 slew pins at SS, worst 524 ps at a leaf input
      - global_route.rst
+   * - ECO repair step on a copy of that routed database
+     - flow/eco_repair.tcl before its repeaters and SDC re-read
+     - repair and legalization; its route stopped by hand
+     - -2.7 (own timing, changed nets on estimates)
+     - -0.003
+     - +3.0 at FF, +18.4 at TT
+     - n/a
+     - n/r
+     - 56 cells added, 612 nets left open; 11,891 guides read, against 2,002,116
+     - eco.rst
+   * - global route from an empty folder
+     - df2cdb3 (flow of 7a1d2bf)
+     - global route with repair
+     - -18.5 at the end of the global-route stage
+     - -0.062
+     - +5.2
+     - 0
+     - n/r
+     - the same design as the 7a1d2bf build at every stage, 3 h 0 min
+     - global_route.rst
+   * - detailed route, ECO swaps and sign-off of 7a1d2bf
+     - 7a1d2bf
+     - final; ``make signoff-full`` without the rebuilt views
+     - -12.6 (sign-off slack at SS, 4 ends)
+     - -0.035
+     - -1.7 at SS (2 stream inputs); -11.0 in shift (2 scan inputs)
+     - n/a
+     - 0 (drc passes)
+     - 1.67 m of wire; 37 slew pins at SS, all data pins; IR VDD 2.14%, VSS 2.19%
+     - detailed_route.rst, signoff.rst
+   * - ECO repair step on a copy of the routed database of 7a1d2bf
+     - flow/eco_repair.tcl before its SDC re-read
+     - repair; its route ended by the kernel for memory
+     - +0.008 (own timing, before re-extraction)
+     - 0.0
+     - +3.6 at FF (own timing)
+     - n/a
+     - n/r
+     - 11 cells added, 67 nets left open; first pass of the router at 32.7 GB
+     - eco.rst

@@ -641,3 +641,41 @@ driver afterwards, 73 um away. The stage then ran as before:
 The tree stage looks the same in its own figures, because placement
 parasitics with the M5 clock estimate hide a long branch. The gain shows
 on the global routes (global_route.rst).
+
+Routed tree of 7a1d2bf
+----------------------
+
+``make layout-checks`` on the final database of 7a1d2bf (the flavour swaps
+of the ECO stage, extracted routes) read:
+
+.. code-block:: text
+
+   layout: INFO clock_insertion_slow 399.6 ps min at u_full.score_select[0][5]$_SDFF_PP0_/CLK, 475.4 ps mean, 505.9 ps max at u_ref_full_bank3.u_macro/clk
+   layout: INFO clock_skew_slow 106.3 ps over all, 101.6 ps over registers (399.6 to 501.1 ps), 62.0 ps over macros (444.0 to 505.9 ps, earliest u_ref_half_bank0.u_macro/clk)
+   layout: INFO clock_skew_fast 69.4 ps over all, 69.4 ps over registers (249.0 to 318.5 ps), 42.5 ps over macros (272.6 to 315.1 ps, earliest u_ref_half_bank0.u_macro/clk)
+   layout: INFO clock_cells_slow 5603 tree buffers, 1686 dummy loads, 3035 balancing buffers, 1566 clock gates, 2 other cells on 10207 clock nets
+   layout: INFO clock_power_slow 23.87 mW of 119.32 mW in all (20.0%), 29.2% of the standard cells' 81.84 mW
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed, SS
+     - 7f48591
+     - 7a1d2bf
+   * - register skew
+     - 154.8 ps
+     - 101.6 ps
+   * - insertion, mean and max over register and macro pins
+     - 483.3 ps, 590.6 ps
+     - 475.4 ps, 505.9 ps
+   * - balancing buffers
+     - 3,142 (at the tree stage)
+     - 3,035
+   * - clock power, of the power table's total
+     - 29.1 of 443.9 mW
+     - 23.9 of 119.3 mW (the workload's table)
+
+The latest registers are no longer the strip write buffers behind wide
+leaves, and the macro clocks, at most 505.9 ps, end the tree. The skew and
+insertion are still over the working aims of 60 and 350 ps. Sign-off's
+clock checks on this database are in signoff.rst.

@@ -245,3 +245,65 @@ report also lists 96 pins over the 320 ps slew limit, most of them the
 test-enable pins of the region buffers' clock-gate copies: the copies hang
 on the scan-enable net, whose buffering was sized for the 115 gates before
 copying.
+
+Tree with mended branch wires (7a1d2bf)
+---------------------------------------
+
+The global-route database of 7a1d2bf (setup -18.5 ps, hold +5.2 ps, no
+overflow; global_route.rst) was routed on 12 threads under jemalloc, and
+the build from an empty folder at df2cdb3 showed that the same database
+comes from the committed files alone. The router took 4 h 30 min and left
+no violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 75986.    (first pass)
+   [INFO DRT-0199]   Number of violations = 8791.
+   [INFO DRT-0199]   Number of violations = 8048.
+   [INFO DRT-0199]   Number of violations = 111.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1674829 um.
+   [INFO DRT-0267] cpu time = 50:26:20, elapsed time = 04:30:24, memory = 8799.73 (MB), peak = 33016.69 (MB)
+
+The ECO stage's own timing on the extracted routes (slow and fast corners)
+then read:
+
+.. code-block:: text
+
+   tns max -2097.85
+   wns max -37.80
+   worst slack min 0.95
+   [INFO RSZ-0051] Resized 106 instances: 0 up, 0 up match, 0 down, 106 VT
+   tns max -34.68
+   wns max -12.59
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - global routes, end of stage
+     - routed, extracted
+     - after 106 flavour swaps
+   * - setup WNS at SS
+     - -18.5 ps
+     - -37.8 ps
+     - -12.6 ps (4 ends)
+   * - setup TNS at SS
+     - -0.062 ns
+     - -2.10 ns
+     - -0.035 ns
+   * - hold WNS, slow and fast corners
+     - +5.2 ps
+     - +0.95 ps
+     - +0.95 ps
+   * - pins over the 320 ps slew limit
+     - none on the estimate
+     - 39, worst 349.0 ps
+     - 39
+
+The four failing ends are a coarse lane's SAD pair (``u_coarse.g_lane[7]``,
+-12.6 ps) and the quarter-level rows of the current block (-10.2 ps), the
+same two groups as on the global routes. No F read fails, and no clock pin
+is over the slew limit: all 39 are data pins, 38 of them the loads of one
+net, at most 349 ps. The typical corner, which this stage does not load,
+is read by the repair step in eco.rst.

@@ -220,3 +220,135 @@ place, so that a third of the way through it reported 2.3 million
 violations, where the full routing had had 10,928. The run was stopped
 there. An ECO with new cells on this design therefore costs a full
 detailed route, and the stage stays with flavour swaps, which need none.
+
+Repair and rerouting of the changed nets, on the routed trial of 0a82a45
+------------------------------------------------------------------------
+
+The flavour swaps leave every miss that a swap can't mend, and on the
+routed trial of the 0a82a45 global routes (global_route.rst) that was
+setup -59.8 ps, hold -60.3 ps at FF and -18.6 ps at TT, and 36 pins over
+the slew limit at SS. A second step, ``flow/eco_repair.tcl``, now follows
+the swaps in the same stage. We tried it on a copy of that database with 2
+threads.
+
+It loads the typical corner beside the slow and the fast one, since
+sign-off judges hold there too, and reads the SPEF for each. Its figures
+before repair equal sign-off's on the same database:
+
+.. code-block:: text
+
+   wns max -59.79                                               (sign-off -59.786 ps)
+   u_full.column_valid[1]$_SDFF_PN0_/SI ... -18.59 (VIOLATED)   typical corner (sign-off -18.6 ps at TT)
+   u_ref_full_bank2.u_macro/ce_in ... -60.31 (VIOLATED)         fast corner (sign-off -60.3 ps at FF)
+
+The repair then ran with the fillers out and the global router tracking
+every change, and the new cells were legalized:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 2 buffers in 17 nets.
+       final |  0 | 33 |  0 |  7 | 39 | +0.0% |  -2.670 |  -2.7 |  -2.7 |  1 | u_full.u_sad.pair_sum\[14\]\[7\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 20 hold buffers.
+   max displacement           21.0 u
+   eco repair: 56 cells added
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed, after the swaps
+     - after the repair, changed nets on estimates
+   * - setup WNS at SS
+     - -59.8 ps
+     - -2.7 ps (1 end)
+   * - setup TNS at SS
+     - -1.71 ns
+     - -0.003 ns
+   * - hold WNS at TT
+     - -18.6 ps
+     - +18.4 ps
+   * - hold WNS at FF
+     - -60.3 ps
+     - +3.0 ps
+
+The figures after the repair rest on estimates for the nets that it
+changed, so they are not measured figures. Three faults of this step were
+found and mended before it went into the flow:
+
+- **The router took every net.** Every net of the routed database keeps
+  the guides of the global-route stage, and an earlier trial (above)
+  routed them all again over their own wires. The step now clears the
+  guides of every net that kept its wires. On the copy of this database the
+  router then read 11,891 guides for the 612 open nets, against 2,002,116
+  in the routing stage. Its first pass was stopped when the machine ran
+  short of memory beside the routing of the next build, so the time and
+  the violations of an incremental route were not measured on it.
+- **Slews on long wires went unseen.** The resizer rebuilds a net from its
+  own estimate, so it repaired 17 of the 36 pins over the limit and left
+  the worst data pin (``_310089_/B``, 431 ps, on a 2-pin net from a
+  BUFx16f) as it was. The step now puts a BUFx4f repeater halfway between
+  the driver and the loads that are over the limit on the extracted
+  wires, on every signal net. On the copy it placed 17 repeaters for 32
+  pins, and 50 nets were left open for the router. The four clock pins over
+  the limit sit on the tree branch that 7a1d2bf mends, and the step leaves
+  clock nets alone.
+- **insert_buffer crashed.** On a net of one load it stopped with a
+  segmentation fault in ``odb::dbBlock::makeNewInstName``. The repeaters
+  are made and wired by odb instead.
+
+The resizer's slew repair with the parasitics source set to detailed
+routing stopped with RSZ-0074 ("Failed to build tree from global routes"),
+so that source is not used.
+
+Repair step on the routed database of 7a1d2bf
+---------------------------------------------
+
+The routed database of 7a1d2bf (detailed_route.rst) was copied, and the
+ECO stage with the repair step ran on the copy with 12 threads while the
+stage scripts of 7a1d2bf (swaps only) finished the original for sign-off.
+After the 106 flavour swaps the repair step read, with the typical corner
+loaded:
+
+.. code-block:: text
+
+   wns max -12.59
+   u_input.u_strip.beat_data[48]$_DFF_P_/D ... 13.50 (MET)           hold, slow corner
+   u_input.u_strip.beat_data[48]$_DFF_P_/D ... 13.99 (MET)           hold, typical corner
+   u_ref_full_bank2.u_macro/wd_in[124] (fakeram_256x128) ... 0.95 (MET)   hold, fast corner
+   _272949_/C    320.00  348.98  -28.98 (VIOLATED)                    39 pins, 38 of them on net34788
+   eco repair: repeater on net34788 at (38.8, 25.6) for 38 loads
+   eco repair: repeater on net39490 at (253.2, 42.9) for 1 loads
+       final |  0 |  6 |  0 |  0 |  5 | +0.0% |  0.008 |  0.0 |  0.0 |  0 | u_full.u_sad.pair_sum\[
+   [INFO RSZ-0032] Inserted 9 hold buffers.
+   max displacement           18.1 u
+   eco repair: 11 cells added
+   eco repair: 67 nets to route
+   [INFO DRT-0157] Number of guides:     1341
+   [INFO DRT-0267] cpu time = 01:01:18, elapsed time = 00:05:15, memory = 10945.91 (MB), peak = 11016.46 (MB)
+
+Setup repair met every end with 6 resizes and 5 pin swaps. Pin access over
+the whole die took 5 minutes, and the router then read guides for the 67
+open nets alone. In its first pass the process grew to 32.7 GB beside the
+sign-off run of the original (20.8 GB) and the kernel ended it:
+
+.. code-block:: text
+
+   Out of memory: Killed process 4130 (openroad.bin) total-vm:43757564kB, anon-rss:32734484kB
+
+A second try was stopped in pin access, to leave the memory to that
+sign-off run, so this step has not yet finished a run. The router's first
+pass holds as much memory with 1,341 guides as the full route held with
+two million (33.0 GB), so the stage must run alone, as it does in
+``make signoff``.
+
+Sign-off on the original found what the stage's own timing had not seen
+(signoff.rst): hold -1.7 ps at SS on two stream inputs
+(``s_ref_tdata[48]`` to ``u_input.u_strip.beat_data[48]``) and -11.0 ps
+in shift on two scan inputs, where the stage's own timing had no hold end
+under +0.95 ps (the stream input read +13.5 ps at the slow corner). The
+stage times with the SDC that the flow wrote, which keeps the reference pin
+that the tree stage chose for the mean clock arrival. Sign-off finds the
+mean on the extracted wires, and its input delay there sits 15 ps earlier.
+The repair step now reads the SDC again after the SPEF, and the SPEF once
+more after it, so that its port budgets count from the same mean. Its run
+with that change is still to come.

@@ -656,10 +656,32 @@ Sign-off's slack and electrical checks on that database (``signoff run
    setup/func/SS   -59.8 ps  band_half[1] to u_full.u_sad.pair_sum[14][7]; 98 of 63,610 ends, 1.715 ns in all
    hold/func/FF    -60.3 ps  g_full[2] pending to u_ref_full_bank2.u_macro/ce_in; 24 ends
    hold/func/TT    -18.6 ps  current_load[0][2] to u_full.column_valid[1]/SI; 3 ends
-   slew            20 pins over 320 ps; worst clkbuf_leaf_104_clk_regs/A 516.7 ps at FF in capture
+   slew            36 pins over 320 ps at SS, 28 at TT, 20 at FF; worst clkbuf_leaf_104_clk_regs/A 524.5 ps at SS
 
 Both hold ends and the worst slew pins lie behind the branch net that
-7a1d2bf mends. Slew pins fell from 96 on 7f48591 to 20 with the 30% slew
+7a1d2bf mends. Slew pins at SS fell from 96 on 7f48591 to 36 with the 30% slew
 margin on the global routes. This database is a trial of the 0a82a45 tree;
 signoff/pending still describes 7f48591, since neither is a whole
 ``make signoff`` run and this one has the worse hold at FF.
+
+Global route from an empty folder
+---------------------------------
+
+The build of 7a1d2bf had taken its placement from the folder of 0a82a45,
+whose hash matched. To show that the same database comes from the
+committed files alone, ``make global-route`` ran at df2cdb3 (the flow of
+7a1d2bf, the rest records only) in an empty build folder, with the stage
+thread count of 8 on three cores beside the detailed route of the first
+build. It took 3 h 0 min. Every stage result through the tree is the same
+file, byte for byte, and the global-route databases, written out as DEF
+and as guides, are the same:
+
+.. code-block:: text
+
+   1_2_yosys.v        9795a9afd757  9795a9afd757   (md5, first build, empty folder)
+   3_place.odb        5e986452ff06  5e986452ff06
+   4_cts.odb          8913298e38cf  8913298e38cf
+   5_1_grt.odb        1b9ce158553d  614305eba5e8   (DEF and guides identical)
+   wns max -18.45   tns max -62.08   worst slack min 5.22   (both)
+
+The two global-route files differ only in data that is not the design.

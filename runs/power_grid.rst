@@ -296,6 +296,36 @@ fingers, with the workload table of the sign-off run of 7f48591 scaled by
    VDD   16      17.97     2.57     PASS    u_cur_bank0.u_macro (99.1, 188.6)
    VSS   12      19.21     2.74     PASS    clkbuf_1_0__f_u_coarse.u_window_gate.gated_clk_group28 (13.6, 131.8)
 
-The pictures in runs/ are still those of the 9e4eea4 database with the
-grid of 9822caf, because this copy is not a database that the flow built.
-They are redrawn on the next routed build.
+The pictures in runs/ were then still those of the 9e4eea4 database with
+the grid of 9822caf, because this copy is not a database that the flow
+built.
+
+Routed database of 7a1d2bf
+--------------------------
+
+The routed database of 7a1d2bf is the first that the flow built with the
+fingers (detailed_route.rst). Sign-off's ir check on it (signoff.rst)
+passes both rails at the workload's power, so the pending row for ir was
+removed:
+
+.. code-block:: text
+
+   VDD.log: Worstcase IR drop: 1.50e-02 V   Percentage drop  : 2.14 %
+   VSS.log: Worstcase IR drop: 1.53e-02 V   Percentage drop  : 2.19 %
+
+``make ir-maps`` on its final database, with the workload table of that
+sign-off run (cells 81.84 mW, macros 37.49 mW from the table and 19.20 mW
+added, 138.52 mW in all) scaled by 1.25 to 173.15 mW, also passes both
+rails:
+
+.. code-block:: text
+
+   net   bumps   drop_mv   drop_pct verdict worst
+   VDD   16      17.93     2.56     PASS    u_cur_bank0.u_macro (99.1, 188.6)
+   VSS   12      18.27     2.61     PASS    u_cur_bank0.u_macro (99.1, 188.3)
+
+The worst point of both rails is now at current bank 0 on the north edge,
+and the west-edge clock buffer that set the VSS figure on the copy (2.74%)
+reads less with the tree of 7a1d2bf. runs/ir_map_vdd.png and
+runs/ir_map_vss.png are the maps of this run. The ECO's repair step adds
+11 cells to this database, which was not checked again.

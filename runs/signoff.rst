@@ -1,6 +1,77 @@
 Sign-off runs
 =============
 
+Tree with mended branch wires (7a1d2bf)
+---------------------------------------
+
+``make signoff-full NUM_CORES=6`` ran in a worktree of 7a1d2bf on the
+database that ``make final`` had built there from its detailed route
+(detailed_route.rst), with the pending rows of that commit, which
+described 7f48591. The global routes of that database come out the same
+from an empty folder at df2cdb3 (global_route.rst). The hand-off views
+had not been rebuilt, so the rebuilt check stopped at once:
+
+.. code-block:: text
+
+   ERROR rebuilt      0 of 1 items passed, 0 s
+           error run: rebuilt.built: there is no file build/handoff/lef/*.lef
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figure
+   * - size, design, structure, bench, placement, coverage, grid, equiv, lvs, gatesim, power, crossings, rtl, parasitics, drc, corners, mutants, macros, exceptions, constrained, clocks, sdc
+     - pass
+     - mutants: the same two survivors as before (tb/README.rst); clocks: every item, the clock-pin slew at TT among them
+   * - ir
+     - every measured item passes
+     - VDD 2.14%, VSS 2.19% against 2.4%; the pending row for ir failed because nothing failed under it, and is removed
+   * - slack
+     - open, 47 of 54 items
+     - setup -12.6 ps at SS in func and capture (4 ends, 0.035 ns); hold -1.7 ps at SS in func and capture (2 ends); hold in shift -11.0 ps at SS, -8.7 ps at FF, -7.4 ps at TT (2 ends)
+   * - electrical
+     - open, 10 of 19 items
+     - 37 pins over 320 ps at SS, 34 at TT, 38 at FF; worst 349.0 ps at ``_272949_/C`` at FF; no clock pin
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.012593 ns (at least 0), u_coarse.lane_wrap_row[7][1]$_DFFE_PP_/QN to u_coarse.g_lane[7].u_sad.pair_sum[3][7]$_DFF_P_/D; 4 of 63610 endpoints miss, by 0.03468 ns in all
+   fail hold/func/SS: -0.001696 ns (at least 0), s_ref_tdata[48] to u_input.u_strip.beat_data[48]$_DFF_P_/D; 2 of 63609 endpoints miss, by 0.001949 ns in all
+   fail hold/shift/SS: -0.011045 ns (at least 0), scan_in[8] to u_coarse.window_row[3][186]$_DFF_P_/SI; 2 of 63238 endpoints miss, by 0.0172 ns in all
+   fail slew/func/FF: 38 pins over; worst _272949_/C 0.349 ns (at most 0.32), _275056_/C 0.3489 ns (at most 0.32)
+
+Against 7f48591, setup went from -76.0 ps on 80 ends to -12.6 ps on 4,
+hold at FF in func from -32.0 ps on 9 ends to no miss, the slew pins from
+96 to 37, and the supply drop now passes on both rails. No F read and no
+clock pin is among the misses.
+
+The hold misses are port paths. Sign-off puts the stream inputs' and the
+scan inputs' budgets at the mean clock arrival on the extracted wires,
+412.6 ps at SS for ``s_ref_tdata[48]``. The flow's SDC keeps the
+reference pin that the tree stage chose for that mean on placement
+parasitics, which now arrives about 15 ps later, so the ECO stage read
++13.5 ps on the same end and repaired nothing there. The ECO's repair step
+now reads the SDC again after the SPEF (eco.rst). The setup ends are the
+two groups that already failed on the global routes, and the slew pins are
+the loads of long signal routes, 38 of them on one net. The repair step
+mends both kinds on a copy, but has not finished a run.
+
+The project's own steps on the same final database, in the same worktree:
+
+.. code-block:: text
+
+   GATE PASS xcheck: reset of 4 cycles, control outputs known for 756 cycles after it, 3 results, 2 readback words
+   GATE PASS xcheck: reset of 12 cycles, control outputs known for 756 cycles after it, 3 results, 2 readback words
+   GATE PASS scan: 16 chains, 3840 shift cycles from cycle 2
+   GATE PASS mbist: all 12 macros pass, BIST word 03005000, readback taken 2566 cycles after the start
+   layout: PASS slvt_share 10.2% SLVT, 20829 of 203405 standard cells (limit 25%)
+   ir: PASS   (VDD 2.56%, VSS 2.61% at 1.25 times; power_grid.rst)
+
+``make layout-picture`` drew runs/layout_routed.png from its GDS. The
+hand-off views (``make handoff-views handoff-ir``) were not rebuilt on it.
+
 Main with the new RTL, tree and grid
 ------------------------------------
 
