@@ -22,7 +22,7 @@ had not been rebuilt, so the rebuilt check stopped at once:
    * - check
      - verdict
      - figure
-   * - size, design, structure, bench, placement, coverage, grid, equiv, lvs, gatesim, power, crossings, rtl, parasitics, drc, corners, mutants, macros, exceptions, constrained, clocks, sdc
+   * - size, design, structure, bench, placement, coverage, grid, equiv, lvs, gatesim, power, crossings, rtl, parasitics, drc, corners, mutants, macros, exceptions, constrained, clocks, sdc, routing, goals, faults
      - pass
      - mutants: the same two survivors as before (tb/README.rst); clocks: every item, the clock-pin slew at TT among them
    * - ir
@@ -34,6 +34,9 @@ had not been rebuilt, so the rebuilt check stopped at once:
    * - electrical
      - open, 10 of 19 items
      - 37 pins over 320 ps at SS, 34 at TT, 38 at FF; worst 349.0 ps at ``_272949_/C`` at FF; no clock pin
+   * - record
+     - fail, 18 of 21 items
+     - hold slack, timed ends and wire length differ from the row that runs/signoff.csv holds for 9e4eea4; that row changes only with a whole ``make signoff`` run
 
 .. code-block:: text
 
@@ -41,6 +44,13 @@ had not been rebuilt, so the rebuilt check stopped at once:
    fail hold/func/SS: -0.001696 ns (at least 0), s_ref_tdata[48] to u_input.u_strip.beat_data[48]$_DFF_P_/D; 2 of 63609 endpoints miss, by 0.001949 ns in all
    fail hold/shift/SS: -0.011045 ns (at least 0), scan_in[8] to u_coarse.window_row[3][186]$_DFF_P_/SI; 2 of 63238 endpoints miss, by 0.0172 ns in all
    fail slew/func/FF: 38 pins over; worst _272949_/C 0.349 ns (at most 0.32), _275056_/C 0.3489 ns (at most 0.32)
+   PASS  routing      5 of 5 items passed, 5507 s
+   SIGNOFF FAIL lhotse_hme (not signed off): 25 passed; failed: ir, rebuilt, record; open: slack, electrical; not applicable: lock, frozen, antenna, levels
+
+The run took 92 minutes, most of it in the routing check. Its figures:
+setup -12.593 ps, hold -11.045 ps, power 138.52 mW, 183,110 synthesized
+cells, cell area 29,353 um2, wire 1.6748 m. The lock check does not apply
+in a worktree outside the project's folder.
 
 Against 7f48591, setup went from -76.0 ps on 80 ends to -12.6 ps on 4,
 hold at FF in func from -32.0 ps on 9 ends to no miss, the slew pins from
