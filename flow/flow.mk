@@ -29,7 +29,7 @@ FLOW_PLACE_FILES     := flow/config.mk flow/place_repair.tcl flow/place_check.tc
 FLOW_CTS_FILES       := flow/cts.mk flow/cts_pre.tcl flow/scan_stitch.tcl flow/cts_post.tcl flow/clock_balance.tcl $(FLOW_SDC_FILES)
 FLOW_ROUTE_FILES     := flow/route.mk flow/global_route_post.tcl $(FLOW_SDC_FILES)
 FLOW_DETAIL_FILES    := flow/detail_route.mk flow/detail_route_pre.tcl
-FLOW_ECO_FILES       := flow/eco.mk flow/eco.tcl flow/eco_repair.tcl
+FLOW_ECO_FILES       := flow/eco.mk flow/eco.tcl flow/eco_timing.tcl flow/eco_repair.tcl
 FLOW_FINAL_FILES     := flow/route.mk flow/detail_route.mk flow/final_pre.tcl $(FLOW_SDC_FILES)
 
 .PHONY: synth floorplan place cts global-route route eco final gds ci-flow check-floorplan check-floorplan-fails check-flow-fails flow-inputs
@@ -124,8 +124,8 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash
 route: $(FLOW_STAMPS)/route.done
 
 # ECO ON THE ROUTED DATABASE
-# Slew, setup and hold repair on the extracted layout, and the changed nets routed again. The final stage
-# takes its database. Its detailed router runs on the routing stage's thread count, for the same reason.
+# Setup, hold and slew repair on the extracted layout by flavour swaps alone, so that no net is routed again.
+# The final stage takes its database.
 $(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/route.done flow-inputs
 	@flow/hash_inputs.sh $@ $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_FILES)
 

@@ -352,3 +352,50 @@ mean on the extracted wires, and its input delay there sits 15 ps earlier.
 The repair step now reads the SDC again after the SPEF, and the SPEF once
 more after it, so that its port budgets count from the same mean. Its run
 with that change is still to come.
+
+Incremental route of the repair, alone on the machine
+-----------------------------------------------------
+
+The stage with the repair step (3884ca7, with the SDC read again) ran on the
+copy of the 7a1d2bf database with nothing else on the machine. The repair
+itself did what the trials had shown, now with sign-off's port budgets:
+
+.. code-block:: text
+
+   u_input.u_strip.beat_data[48]$_DFF_P_/D ... -1.81 (VIOLATED)       hold, slow corner, before
+   u_coarse.window_row[3][186]$_DFF_P_/SI ... -11.15 (VIOLATED)       shift hold, slow corner, before
+       final |  0 |  6 |  0 |  0 |  5 | +0.0% |  0.008 |  0.0 |  0.0 |  0 | u_full.u_sad.pair_sum\[
+       final |  0 | 16 |  0 | +0.0% |  3.163 |  0.000 | u_input.u_strip.beat_data[158]$_DFF_P_/D
+   eco repair: 18 cells added
+   eco repair: 81 nets to route
+
+The router then failed twice on memory:
+
+.. code-block:: text
+
+   (12 threads, parasitics of three corners loaded)
+       Completing 10% with 0 violations.
+       elapsed time = 00:05:19, memory = 41472.34 (MB).
+   Out of memory: Killed process 21299 (openroad.bin) total-vm:60347388kB, anon-rss:49004432kB
+
+   (8 threads, a session of its own with no parasitics)
+   [INFO DRT-0267] cpu time = 01:04:18, elapsed time = 00:08:04, memory = 2846.04 (MB), peak = 2920.64 (MB)
+       Completing 10% with 0 violations.
+       elapsed time = 00:09:08, memory = 29113.61 (MB).
+
+The second run was stopped at 43.8 GB, still rising by about 1.6 GB every
+30 seconds. The router's source explains both. On a database that already
+has routes, its first three passes run in the incremental ripup mode, and
+each pass creates a worker for every 7 by 7 gcell tile of the die, whether
+or not a net there needs routing. A batch of workers stays in memory until
+the whole batch ends, and the thread count only changes how fast a batch is
+worked. Here a tenth of the die took 26 GB in the incremental pass against
+10 GB in the first pass of the full route, since every worker also holds
+the finished routes of its tile. Each pass over the die took about an hour
+at 12 threads in the full route, so the 81 nets would have cost three such
+passes and more memory than the machine has.
+
+The repair step therefore adds no cell. It was rewritten to mend setup, hold
+and slew by flavour swaps alone, on clock cells as well as data cells, since
+the flavours of a cell share its footprint and pin shapes and the routes
+stay valid.

@@ -685,3 +685,32 @@ and as guides, are the same:
    wns max -18.45   tns max -62.08   worst slack min 5.22   (both)
 
 The two global-route files differ only in data that is not the design.
+
+Fanout limit of 64 at global route (rejected)
+---------------------------------------------
+
+The only signal pins over the slew limit on the routed database of 7a1d2bf
+are 37 far loads of one net, ``net34788``: 100 loads spread over 16 by
+24 um, driven by a BUFx10 (``place34789``). This stage's estimate had given
+it 31 fF of wire and kept it under the limit with the 30% margin; routed and
+extracted, its far loads reach 349 ps. No flavour swap can mend that (the
+driver's fastest flavour gained 2 ps, eco.rst), and a cell added after
+detailed routing costs the router's three passes over the die. The trial
+set a fanout limit of 64 loads ahead of this stage's repair, on the tree
+database of the empty-folder build, where 95 nets have more than 64 loads:
+
+.. code-block:: text
+
+                               limit 64          no limit (7a1d2bf)
+   [INFO RSZ-0035] Found 101 fanout violations.  -
+   [INFO RSZ-0038] Inserted 506 buffers in 325 nets.   361 buffers in 234 nets
+   setup ends failing before setup repair      2577            1301
+   tns/wns after hold repair         -6436.06 / -82.55   -4703.17 / -81.74
+   tns/wns at the end                  -62.08 / -18.45     -62.08 / -18.45
+   pins over the slew limit at the end   2903              1
+
+The resizer split the nets, but the outputs of its new fanout buffers were
+left at 325 to 368 ps on the stage's own estimate, so the change traded one
+routed slew miss for about 2,900 estimated ones. It was taken out, and the
+stage ran again on the same tree database to restore its result. The net
+stays open under electrical in signoff/pending.
