@@ -419,3 +419,33 @@ database of 72f9bc2.
      - n/r
      - 11 cells added, 67 nets left open; first pass of the router at 32.7 GB
      - eco.rst
+   * - ECO repair step with the SDC read again, alone on the machine
+     - 3884ca7 and its split into a router session
+     - repair; its route stopped twice for memory (49.0 GB, then 43.8 GB rising)
+     - +0.008 (own timing, before re-extraction)
+     - 0.0
+     - +3.2 (own timing)
+     - n/a
+     - n/r
+     - 18 cells added, 81 nets left open
+     - eco.rst
+   * - fanout limit of 64 at global route, on the empty-folder tree database
+     - df2cdb3 with the limit (not committed)
+     - global route
+     - -18.45
+     - -0.062
+     - +5.22
+     - n/a
+     - n/r
+     - 506 buffers in 325 nets; 2,903 pins over the slew limit on the estimate (1 without the limit); rejected
+     - global_route.rst
+   * - flavour-swap ECO on a copy of the routed database of 7a1d2bf
+     - 8dbf1fb at a trial limit of 150
+     - final; sign-off slack, electrical and clocks
+     - -2.9 (sign-off slack at SS, 2 ends)
+     - -0.003
+     - met in every mode and corner (+0.3 at FF)
+     - n/a
+     - routes unchanged
+     - 26 flavour swaps, 22 of them on clock cells; 37 slew pins at FF, 19 at SS
+     - eco.rst, signoff.rst

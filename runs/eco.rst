@@ -399,3 +399,77 @@ The repair step therefore adds no cell. It was rewritten to mend setup, hold
 and slew by flavour swaps alone, on clock cells as well as data cells, since
 the flavours of a cell share its footprint and pin shapes and the routes
 stay valid.
+
+Flavour swaps on clock and data cells
+-------------------------------------
+
+The worst paths showed where the time went. The setup miss on
+``u_coarse.g_lane[7].u_sad.pair_sum[3][7]`` had every data cell in SLVT
+already, while its launch clock passed five balancing buffers
+(``balance_764`` to ``balance_768``, BUFx4 LVT) and arrived 51 ps after the
+capture clock. The hold miss on ``s_ref_tdata[48]`` ended at a register
+whose gated clock arrived 71 ps after the pin that stands for the mean
+arrival, and the shift hold miss on ``scan_in[8]`` went through one BUFx4
+into a register 45 ps late. Each can be mended by the threshold flavour of
+a clock or data cell, which keeps the footprint and the pin shapes, so the
+routes stay valid.
+
+The repair step (8dbf1fb) now lists, for every end under zero, the data
+cells of its worst path and the six clock cells nearest each of the two
+registers, and tries the cells of one side only: for setup an earlier launch
+clock, a later capture clock or a faster data cell, for hold the reverse. A
+swap is kept when the negative slack of setup and hold over all three
+corners falls, no worst slack goes further below zero and no slew limit is
+newly broken. The clock cells of the pins that set the port budgets are left
+alone, since sign-off finds its own pin at the mean arrival. The search aims
+2 ps inside both uncertainties. A driver of far loads over the slew limit is
+tried in its faster flavours.
+
+On the copy of the 7a1d2bf database, after the 106 swaps of the first step,
+with the SDC read once after extraction, and with a limit of 150 trials in
+two rounds:
+
+.. code-block:: text
+
+   eco: before repair
+   wns max -12.59   (4 ends)                                       setup, slow
+   u_input.u_strip.beat_data[48]$_DFF_P_/D ... -1.81 (VIOLATED)     hold, slow
+   u_coarse.window_row[3][186]$_DFF_P_/SI ... -11.15 (VIOLATED)     shift hold, slow
+   eco: 39 slew and 0 capacitance misses
+   eco repair: 13 clock cells serve the reference pins
+   eco repair: balance_768 BUFx4_ASAP7_75t_L -> BUFx4_ASAP7_75t_SL (setup at u_coarse.g_lane\[7\].u_sad.pair_sum\[3\]\[7\]...)
+   eco repair: scan_port_buffer36296 BUFx4_ASAP7_75t_L -> BUFx4_ASAP7_75t_R (hold at u_coarse.window_row\[3\]\[186\]...)
+   eco repair: 26 flavour swaps kept of 153 tried
+   eco: after repair
+   tns max -2.93   wns max -2.91
+   u_coarse.g_lane[0].u_sad.pair_sum[1][7]$_DFF_P_/D ... -2.91 (VIOLATED)
+   u_input.u_strip.beat_data[19]$_DFF_P_/D ... 4.74 (MET)           hold, slow
+   u_input.u_strip.beat_data[19]$_DFF_P_/D ... 0.63 (MET)           hold, fast
+   eco: 37 slew and 0 capacitance misses
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow timing, extracted
+     - before
+     - after
+   * - setup, slow
+     - -12.59 ps, 4 ends
+     - -2.91 ps, 2 ends
+   * - hold, slow / typical / fast
+     - -1.81 / met / +0.95 ps
+     - +4.74 / +5.25 / +0.63 ps
+   * - hold in shift, slow
+     - -11.15 ps
+     - met (+9.68 ps)
+   * - pins over the slew limit
+     - 39
+     - 37 (worst 346.9 ps)
+
+Of the 26 swaps, 22 are on clock cells (18 from LVT to SLVT, 4 from RVT to
+LVT) and 4 on data cells (two scan port buffers to RVT, two slew drivers).
+Seventeen served hold, seven setup and two the slew. The run ended on its
+trial limit with two setup ends short, so the limit is now 400 trials in
+three rounds; that setting has not yet run. The slews of ``net34788``
+moved by 2 ps only and stay open (global_route.rst). The whole stage took
+31 minutes and the final stage 17.

@@ -1,6 +1,46 @@
 Sign-off runs
 =============
 
+Flavour-swap ECO on the 7a1d2bf database
+-----------------------------------------
+
+``signoff run --only slack,electrical,clocks -j 6`` ran on the final
+database that ``make final`` built in main after the ECO stage of
+8dbf1fb, with the repair step at a trial limit of 150 in two rounds
+(eco.rst), on the copy of the routed database of 7a1d2bf. The pending rows
+were still those of 7a1d2bf.
+
+.. code-block:: text
+
+   OPEN  electrical   10 of 19 items passed, 2547 s
+           fail slew/capture/FF: 37 pins over; worst _272949_/C 0.3469 ns (at most 0.32) ...
+   OPEN  slack        52 of 54 items passed, 2550 s
+           fail setup/func/SS: -0.002914 ns (at least 0), u_coarse.lane_wrap_row[0][0]$_DFFE_PP_/QN
+                to u_coarse.g_lane[0].u_sad.pair_sum[1][7]$_DFF_P_/D; 2 of 63610 endpoints miss, by 0.002928 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 7a1d2bf, 106 swaps
+     - after the flavour ECO (132 swaps)
+   * - setup at SS, func and capture
+     - -12.6 ps, 4 ends
+     - -2.9 ps, 2 ends
+   * - hold at SS / TT / FF, func and capture
+     - -1.7 ps / met / met
+     - +4.3 / +5.5 / +0.3 ps
+   * - hold in shift at SS / TT / FF
+     - -11.0 / -7.4 / -8.7 ps
+     - +9.3 / +10.5 / +2.2 ps
+   * - slew pins at SS / TT / FF
+     - 37 / 34 / 38
+     - 19 / 20 / 37 (worst 330.6 / 333.0 / 346.9 ps)
+
+The figures agree with the ECO stage's own timing to within 0.3 ps, with
+the port budgets read again after extraction. The two setup ends left are
+those that the repair step had no trials left for.
+
 Tree with mended branch wires (7a1d2bf)
 ---------------------------------------
 
