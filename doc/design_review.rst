@@ -130,7 +130,7 @@ miss is still open and stands in signoff/pending.
    * - C7
      - On the global routes hold repair took setup from -22.5 to -133.9 ps.
      - serious
-     - Routed afresh, that database had hold buffers on 11 of its 200 worst setup paths, all into the write data of F bank 0, and the rest of the loss came from legalization and rerouting after the buffers went in. The new tree meets hold at the tree stage, and the global-route stage ends with a resizing and flavour round under the hold margin that adds no cell. On the next build the stage ends at setup -64.6 ps (TNS -3.5 ns, was -16.3 ns), with the left neighbour's vector worst. On the build from an empty folder at 7f48591 the stage ended at -153.6 ps, worst on the full-level compare, whose select came through the sum of the two halves; with the compare restructured (ee9c812) and the launch stages taken off after the tree, setup repair on the global routes reaches -62.6 ps (TNS -9.67 ns, was -31.3 ns) before hold repair; hold repair takes it to -212.1 ps and the resizing round back to -59.9 ps (TNS -1.48 ns). With the tree's branch wires mended (7a1d2bf), setup repair reaches -26.9 ps, hold repair takes it to -81.7 ps, and the stage ends at -18.5 ps (TNS -0.062 ns, 6 failing ends); routed and after the ECO's flavour swaps, sign-off reads -12.6 ps on 4 ends. Hold repair still costs setup that the resizing round must win back. The ECO's repair step met setup on a copy of that routed database with 6 resizes and 5 pin swaps, and has not finished a run.
+     - Routed afresh, that database had hold buffers on 11 of its 200 worst setup paths, all into the write data of F bank 0, and the rest of the loss came from legalization and rerouting after the buffers went in. The new tree meets hold at the tree stage, and the global-route stage ends with a resizing and flavour round under the hold margin that adds no cell. On the next build the stage ends at setup -64.6 ps (TNS -3.5 ns, was -16.3 ns), with the left neighbour's vector worst. On the build from an empty folder at 7f48591 the stage ended at -153.6 ps, worst on the full-level compare, whose select came through the sum of the two halves; with the compare restructured (ee9c812) and the launch stages taken off after the tree, setup repair on the global routes reaches -62.6 ps (TNS -9.67 ns, was -31.3 ns) before hold repair; hold repair takes it to -212.1 ps and the resizing round back to -59.9 ps (TNS -1.48 ns). With the tree's branch wires mended (7a1d2bf), setup repair reaches -26.9 ps, hold repair takes it to -81.7 ps, and the stage ends at -18.5 ps (TNS -0.062 ns, 6 failing ends); routed and after the ECO's flavour swaps, sign-off reads -12.6 ps on 4 ends. Hold repair still costs setup that the resizing round must win back. The ECO's second step now swaps flavours on clock and data cells alone; on a copy of that routed database it took sign-off setup to -2.9 ps on 2 ends and met hold in every mode and corner with 26 swaps, 22 of them on clock cells (8dbf1fb at a trial limit of 150).
      - the global-route record of the next build; sign-off slack
    * - C8
      - Hold repair ran to its buffer bound around one end.

@@ -688,12 +688,18 @@ well. After detailed routing, the ECO stage extracts the layout and repairs
 setup on every failing end by threshold-voltage swaps first. The R, L and SL
 flavours of a cell have the same pins, so no net is routed again, and that
 step fails if any instance changed more than its flavour. A second step
-loads the typical corner as well and repairs what is left on the extracted
-wires: a repeater halfway along each signal net whose far loads are over
-the slew limit, then setup by sizing, cloning and pin swaps, then hold with
-the HB cells and a 3 ps margin. The new cells are legalized with the
-fillers out, and only the nets left open are routed again, since every
-other net gives up its guides.
+loads the typical corner as well, sets the port budgets again from the mean
+clock arrival on the extracted wires, and repairs what is left by flavour
+swaps alone, on clock cells as well as data cells. For each end under zero
+it tries the data cells of the worst path and the six clock cells nearest
+each register, on one side of the pair only: an earlier launch clock, a
+later capture clock or faster data for setup, the reverse for hold. A swap
+is kept when the negative slack of setup and hold over all three corners
+falls, no worst slack goes further below zero and no slew limit is newly
+broken. The clock cells that feed the pins of the port budgets are left
+alone. No cell is added after detailed routing, because the router's first
+three passes on a routed database visit every tile of the die and need more
+memory than the machine has.
 
 Floorplan
 ---------
