@@ -470,6 +470,8 @@ Of the 26 swaps, 22 are on clock cells (18 from LVT to SLVT, 4 from RVT to
 LVT) and 4 on data cells (two scan port buffers to RVT, two slew drivers).
 Seventeen served hold, seven setup and two the slew. The run ended on its
 trial limit with two setup ends short, so the limit is now 400 trials in
-three rounds; that setting has not yet run. The slews of ``net34788``
+three rounds. A run at that setting on another copy of the routed database
+was stopped in its first round, with 30 swaps kept, to end the session's
+runs; it gave no figures. The slews of ``net34788``
 moved by 2 ps only and stay open (global_route.rst). The whole stage took
 31 minutes and the final stage 17.

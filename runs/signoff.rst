@@ -39,7 +39,10 @@ were still those of 7a1d2bf.
 
 The figures agree with the ECO stage's own timing to within 0.3 ps, with
 the port budgets read again after extraction. The two setup ends left are
-those that the repair step had no trials left for.
+those that the repair step had no trials left for. The clocks check had not
+ended after 70 minutes (its audits of func and shift at SS had run, one at a
+time) and the run was stopped, so the clock checks of the swapped clock
+cells have no verdict from this run.
 
 Tree with mended branch wires (7a1d2bf)
 ---------------------------------------
