@@ -441,7 +441,7 @@ database of 72f9bc2.
      - global_route.rst
    * - flavour-swap ECO on a copy of the routed database of 7a1d2bf
      - 8dbf1fb at a trial limit of 150
-     - final; sign-off slack, electrical and clocks
+     - final; sign-off slack and electrical (clocks stopped unfinished)
      - -2.9 (sign-off slack at SS, 2 ends)
      - -0.003
      - met in every mode and corner (+0.3 at FF)
