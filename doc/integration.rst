@@ -101,9 +101,10 @@ A block packet is 17 beats with ``tuser`` low. Beat 0 is the row above the
 block and beats 1 to 16 are rows 0 to 15, pixel i in ``tdata[8i+7:8i]``, with
 ``tlast`` on beat 16. Beat 16 is taken only at grid phase 0 and only once the
 block's strips are in, so it is always the block's last input beat.
-``s_cur_tready`` follows a fixed grid of period 80 that starts at the end of
-reset, and a beat 16 that misses phase 0 waits for the next one. The rules
-for each beat are in Lhotse-HME interface, Current stream.
+``s_cur_tready`` follows a fixed grid of period 80. The grid phase is 0 at the
+fourth rising edge of ``clk`` after ``rst_n`` rises, and a beat 16 that misses
+phase 0 waits for the next one. The rules for each beat are in Lhotse-HME
+interface, Current stream.
 
 Reference stream
 ~~~~~~~~~~~~~~~~
@@ -114,6 +115,12 @@ strips in raster order. Strips 0 to 3 are a prologue, and block n then brings
 strip n + 4. ``s_ref_tready`` is low between frames, until the block five
 blocks before the strip has started, and while a write buffer of the
 reference memories is full (Lhotse-HME interface, Reference stream).
+
+Strip m can be taken from the second cycle after block m - 5 starts (grid
+phase 2) and must be complete 4 cycles before the phase 0 of block m - 4.
+While the full-level memory (F) is read, ``s_ref_tready`` is low in about half
+the cycles of phases 14 to 67, so the fetch unit must offer a beat on at least
+3 of every 4 cycles to hold T = 80.
 
 Results
 ~~~~~~~
@@ -173,6 +180,7 @@ asynchronous reset. The clock must therefore run while ``rst_n`` is low.
   then both ``tready`` and both output valids are low until it ends.
 * Beats taken at the first two edges are dropped, and so is every block in
   flight, with no result.
+* Results and readbacks due at the first two edges still leave.
 * ``tready`` rises at the earliest at the fourth edge after ``rst_n`` rises.
 * After a reset both sources restart at a frame start and resend the
   configuration they need.
@@ -274,7 +282,14 @@ The same items hold in every mode:
 * The ``tready`` outputs drive 6 fF (west, across a channel), and the east
   outputs and ``scan_out`` drive 3 fF (an adjacent block).
 * Cells and nets are derated by 5% early and late, and the SRAM macros by
-  10%, since their views are typical only.
+  10%, since their views are typical only (the sign-off rule for such
+  instances, Lhotse-HME specification, Clocks and modes).
+
+Setup and hold figures at SS and FF are estimates wherever a path starts or
+ends at a macro, because the fakeram views are typical only and carry the 10%
+derate at every corner. For comparison, the kit's LVT cells take
+about 1.4 times their TT delay at SS and 0.75 times at FF (BUFx4_ASAP7_75t_L
+in the kit's Liberty files).
 
 In the sign-off run (9e4eea4) every output path met its budget in all three
 modes and at every corner, with the least output setup slack 65.5 ps at SS
@@ -296,12 +311,16 @@ What the block assumes of its neighbours
 * The fetch unit supplies each strip as 80 rows, the block row's 16 with 32
   rows above and 32 below, padded above and below the frame, and sends the
   strips in raster order with the four-strip prologue.
+* The fetch unit offers a strip beat on at least 3 of every 4 cycles, which
+  holds T = 80 (Reference stream above).
 * Frames are 3 to 480 blocks wide and 1 to 270 blocks high. Any other
-  FRAME_SIZE is rejected and sets STATUS[0].
+  FRAME_SIZE written between frames is rejected and sets STATUS[0]. In an
+  open frame the size is not checked and STATUS[0] does not change.
 * FRAME_SIZE and BIST packets are sent only between frames, that is ahead of
   block 0's first beat. In a frame they are refused and set STATUS[1].
 * ``tlast`` stands on beat 16 of a block packet and beat 39 of a strip.
-  A misplaced ``tlast`` on either stream sets STATUS[4].
+  Packets are delimited by count, 17 and 40 beats, so a misplaced or missing
+  ``tlast`` on either stream sets STATUS[4] and changes nothing else.
 * After a reset or a BIST run both streams restart at a frame start.
 * ``test_mode`` and ``scan_en`` are low in functional mode.
 * The clock runs while ``rst_n`` is low.
@@ -346,11 +365,12 @@ Scan chains
 ~~~~~~~~~~~
 
 Every flip-flop is a scan flop (SDFH), and the macros are on no chain. The
-flow stitches 16 chains by placement, after detailed placement and before
-the clock tree. Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` and takes
-the k-th horizontal band from the north. SDFH has only a QN output, so a
-chain inverts at each flop and a chain of odd length inverts as a whole. No
-chain ends on the reset synchronizer's first stage.
+flow stitches 16 chains after the clock tree and its balancing, by clock group
+and then by place (Lhotse-HME specification, Scan and clock tree). Chain k
+runs from ``scan_in[k]`` to ``scan_out[k]`` and takes the k-th band from the
+north. SDFH has only a QN output, so a chain inverts at each flop and a chain
+of odd length inverts as a whole. No chain ends on the reset synchronizer's
+first stage.
 
 .. list-table::
    :header-rows: 1
@@ -592,7 +612,7 @@ are from the sign-off run (9e4eea4) unless named otherwise.
    * - row
      - figure
    * - slack
-     - Setup -30.6 ps at SS in func and capture (15 of 62,126 ends, on the one-cycle F read path). Hold -31.8 ps at FF (4,379 ends), -25.4 ps at SS and -18.1 ps at TT. Minimum pulse width -64.6 ps on 3 clock pins.
+     - Setup -30.6 ps at SS in func and capture (15 of 62,126 ends, on the one-cycle F read path). Hold -31.8 ps at FF (4,379 ends), -25.4 ps at SS and -18.1 ps at TT. The SS and FF figures are estimates, since the macro views are typical only (Timing budgets). Minimum pulse width -64.6 ps on 3 clock pins.
    * - electrical
      - 126 pins over the 320 ps slew limit at SS, worst 514.8 ps on clock pins of the strip write buffer. ``scan_in[0]`` drives its first register with no port buffer.
    * - ir

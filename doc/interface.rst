@@ -104,11 +104,12 @@ in groups, and ``tlast`` on them is ignored.
   beat that completes a half-level row, and at phase 1 only when the next block
   beat would not complete one;
 * for beat 16 of block n, at grid phase 0 only, once beats 0 to 15 are in and
-  strips 0 to min(n + 4, N - 1) of the frame are in.
+  the last beat of strip min(n + 4, N - 1) of the frame was accepted at least
+  4 cycles before that phase 0.
 
-The grid phase counts 0 to 79 from the end of reset. Between frames the
-first rule applies to every beat. A beat 16 that is not presented at phase 0
-waits for the next phase 0.
+The grid phase counts 0 to 79 and is 0 at the fourth rising edge of ``clk``
+after ``rst_n`` rises. Between frames the first rule applies to every beat. A
+beat 16 that is not presented at phase 0 waits for the next phase 0.
 
 Reference stream
 ----------------
@@ -119,6 +120,16 @@ frames, low until the block five blocks before the strip (counted across
 frames) has started, and low in cycles where an internal write buffer of the
 reference memories is full. Within a frame of N blocks exactly N strips are
 taken.
+
+Strip m can be taken from the second cycle after block m - 5 starts (grid
+phase 2) and must be complete 4 cycles before the phase 0 of block m - 4.
+While the full-level memory (F) is read, ``s_ref_tready`` is low in about half
+the cycles of phases 14 to 67, so the fetch unit must offer a beat on at least
+3 of every 4 cycles to hold T = 80.
+
+Block packets and strips are delimited by count, 17 and 40 beats. A ``tlast``
+on any other of their beats, or none on beat 16 or 39, sets STATUS[4] and
+changes nothing else.
 
 Results
 -------
@@ -163,7 +174,7 @@ Registers
    * - 0x01
      - SEARCH_RANGE
      - read, write
-     - range_x [4:0], range_y [11:8]
+     - range_x [4:0], range_y [11:8], read back as written. Above 16 and 8 the search uses 16 and 8.
      - 16, 8
    * - 0x02
      - LAMBDA
@@ -173,7 +184,7 @@ Registers
    * - 0x03
      - BIST
      - read, write between frames
-     - write data[0] = 1 starts; read fail [11:0], done [12], running [13], pass [14]
+     - write data[0] = 1 starts, and between frames a write with data[0] = 0 has no effect; read fail [11:0], done [12], running [13], pass [14]. Running [13] reads 0 at every readback, since no beat is taken while BIST runs.
      - 0
    * - 0x04
      - READBACK
@@ -183,7 +194,7 @@ Registers
    * - 0x05
      - STATUS
      - read
-     - frame size rejected [0], write refused in frame [1], frame open [2], BIST running [3], tlast misplaced [4]
+     - frame size rejected [0], write refused in frame [1], frame open [2], BIST running [3], tlast misplaced [4]. BIST running [3] reads 0 at every readback, since no beat is taken while BIST runs.
      - 0
    * - 0x06
      - PARAMS
@@ -208,11 +219,11 @@ Requests that meet
    * - a FRAME_SIZE write and an open frame
      - refused, no effect, STATUS[1] set; between frames it applies to the next frame, while blocks of the previous frame finish with their own size
    * - a FRAME_SIZE write with an illegal size
-     - rejected between frames, STATUS[0] set until a legal FRAME_SIZE write
+     - rejected between frames, STATUS[0] set until a legal FRAME_SIZE write. In an open frame the size is not checked and STATUS[0] does not change.
    * - a BIST write and an open frame
      - refused, STATUS[1] set
    * - a BIST write between frames and blocks still in flight
-     - taken; both ``tready`` go low, the test starts when the last block has left (its result still appears) and lasts about 2,600 cycles; the register then shows done and the fail bits, and both streams restart at a frame start
+     - taken; both ``tready`` go low, the test starts when the last block has left (its result still appears) and lasts about 2,600 cycles; the register then shows done and the fail bits, and both streams restart at a frame start. BIST leaves the other registers and STATUS as they were.
    * - the next frame's prologue strips and a BIST or FRAME_SIZE packet
      - the prologue is taken only after block 0's first beat, so a configuration packet ahead of block 0 always goes first
    * - a READBACK and a result in the same cycle
@@ -222,9 +233,9 @@ Requests that meet
    * - a READBACK after a write in the same packet
      - shows the register after the write
    * - beat 16 of a block and a late strip
-     - beat 16 waits for the phase 0 after the strip is in; the latency from beat 16 is always L
+     - beat 16 waits for the first phase 0 at least 4 cycles after the strip's last beat is accepted; the latency from beat 16 is always L
    * - reset and a transfer
-     - the reset acts from the third rising edge at which ``rst_n`` is low; from then both ``tready`` and both output valids are low until it ends; beats taken at the first two edges and blocks already taken are dropped with no result; a source restarts at a frame start, and ``tready`` rises at the earliest at the fourth edge after ``rst_n`` rises
+     - the reset acts from the third rising edge at which ``rst_n`` is low; from then both ``tready`` and both output valids are low until it ends; beats taken at the first two edges and blocks already taken are dropped with no result, but results and readbacks due at the first two edges still leave; a source restarts at a frame start, and ``tready`` rises at the earliest at the fourth edge after ``rst_n`` rises
 
 Reset
 -----

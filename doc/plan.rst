@@ -72,6 +72,10 @@ Strips follow raster order across rows. A frame opens with a prologue of
 strips 0 to 3, and block n then brings strip n + 4, so the last four blocks of
 a frame bring none. A frame of N = W H blocks has exactly N strips.
 
+Block packets and strips are delimited by count, 17 and 40 beats. A ``tlast``
+on any other of their beats, or none on beat 16 or 39, sets STATUS[4] and
+changes nothing else.
+
 The search window of a block is nine strips, its own and four on each side
 (x from -64 to +79 and y from -32 to +47 in full pels from the block's
 corner). Strips of another block row or outside the frame never contribute,
@@ -238,7 +242,7 @@ reset values, are:
      - at the next frame start; accepted only between frames
    * - 0x01
      - SEARCH_RANGE
-     - range_x [4:0] (above 16 counts as 16), range_y [11:8] (above 8 counts as 8)
+     - range_x [4:0], range_y [11:8], read back as written. Above 16 and 8 the search uses 16 and 8.
      - 16, 8
      - for each block whose first beat is accepted after the write
    * - 0x02
@@ -248,7 +252,7 @@ reset values, are:
      - for each block whose first beat is accepted after the write
    * - 0x03
      - BIST
-     - write: start when data[0] is 1. read: fail per macro [11:0], done [12], running [13], pass [14]
+     - write: start when data[0] is 1, and between frames a write with data[0] = 0 has no effect. read: fail per macro [11:0], done [12], running [13], pass [14]
      - 0
      - accepted only between frames
    * - 0x04
@@ -267,11 +271,12 @@ reset values, are:
      - 8, 80, 312
      - read only
 
-A FRAME_SIZE write with width outside 3 to 480 or height outside 1 to 270 is
-rejected and sets STATUS[0]; an accepted FRAME_SIZE write clears it. A
-FRAME_SIZE or BIST write while a frame is open is refused, has no effect and
-sets STATUS[1]. STATUS[1] and STATUS[4] stay set until reset. Unused register
-bits and unknown addresses read 0.
+Between frames, a FRAME_SIZE write with width outside 3 to 480 or height
+outside 1 to 270 is rejected and sets STATUS[0], and an accepted FRAME_SIZE
+write clears it. A FRAME_SIZE or BIST write while a frame is open is refused,
+has no effect and sets STATUS[1]. In an open frame the size is not checked
+and STATUS[0] does not change. STATUS[1] and STATUS[4] stay set until reset.
+Unused register bits and unknown addresses read 0.
 
 A READBACK write returns, two cycles after its beat is accepted, one word on
 ``m_cfg_data`` (``m_cfg_valid`` high for one cycle) holding the address in
@@ -290,13 +295,14 @@ therefore taken only ahead of block 0's first beat, and the next frame's
 prologue can never overtake them.
 
 Blocks start on a free-running grid of period T. The grid phase p counts 0 to
-79 from reset. Block n starts in the cycle at p = 0 in which the 17th beat of
-its packet is accepted. ``s_cur_tready`` is offered for that beat only at
-p = 0 and only if these hold:
+79 and is 0 at the fourth rising edge of ``clk`` after ``rst_n`` rises. Block
+n starts in the cycle at p = 0 in which the 17th beat of its packet is
+accepted. ``s_cur_tready`` is offered for that beat only at p = 0 and only if
+these hold:
 
 * beats 0 to 15 of the packet are in and written,
-* strips 0 to min(n + 4, N - 1) of the frame are in, with their quarter level
-  written.
+* the last beat of strip min(n + 4, N - 1) of the frame was accepted at least
+  4 cycles before that p = 0, which leaves time to write its quarter level.
 
 A block whose last beat is not presented at p = 0 waits a whole interval. The
 17th beat is thus always the block's last input beat, the result leaves
@@ -593,11 +599,12 @@ from the third rising edge at which ``rst_n`` is low, once it has passed the
 synchronizer. From then until the units leave reset, ``s_cur_tready``,
 ``s_ref_tready``, ``m_res_valid`` and ``m_cfg_valid`` are low, so no port
 accepts or delivers a transfer while the logic behind it is in reset. A beat
-taken at the first two edges is dropped with the rest. After ``rst_n`` rises,
+taken at the first two edges is dropped with the rest, while results and
+readbacks due at the first two edges still leave. After ``rst_n`` rises,
 ``tready`` can rise at the earliest at the fourth edge.
-The reset drops every block in flight (their results never appear), aborts a
-BIST run, returns the registers to their reset values, restarts the grid and
-the strip and block counters, and leaves the engine between frames. The
+The reset drops every other block in flight with no result, aborts a BIST
+run, returns the registers to their reset values, restarts the grid and the
+strip and block counters, and leaves the engine between frames. The
 memory contents are kept but are never read before they are written again.
 
 Memory BIST
@@ -639,6 +646,10 @@ frequency on the same tree.
      - clk
      - 0.941 ns
      - test_mode 1, scan_en 0
+
+The SRAM macros have only a typical timing view, which is used at every corner
+with a derate of 10% early and late. This 10% is the sign-off rule for
+instances with only a typical view.
 
 Clock gates sit behind ``hme_clock_gate`` (an ICG cell), one per stage and
 register group, with the test enable on ``scan_en`` so that every register
