@@ -18,10 +18,10 @@ if {$failed} {
 }
 
 # UNCONSTRAINED ENDPOINTS
-# In capture and shift, test_mode holds every clock gate's SE at 1, where OpenSTA passes no clock edge, so
-# the gated registers look unconstrained there. Those two modes are reported only; sign-off times them.
+# In shift, scan_en holds every clock gate's SE at 1, where OpenSTA passes no clock edge, so the gated
+# registers look unconstrained there. Shift is reported only; sign-off times it.
 source flow/endpoints.tcl
-if {[file tail $sdc] in {flow.sdc func.sdc}} {
+if {[file tail $sdc] ne "shift.sdc"} {
   set unbounded [unbounded_endpoints]
   if {[llength $unbounded]} {
     error "$sdc: [llength $unbounded] endpoints are unconstrained, first [lrange $unbounded 0 4]"

@@ -60,8 +60,8 @@ export PDN_TCL              = flow/pdn.tcl
 export POST_PDN_TCL         = flow/pdn_post.tcl
 
 # SCAN
-# Flops become scan flops in POST_FLOORPLAN_TCL. The chains are to be stitched by location in
-# POST_GLOBAL_PLACE_TCL, where the cells first have places and repair has not yet run.
+# Flops become scan flops in POST_FLOORPLAN_TCL. The chains are stitched in POST_CTS_TCL, after the tree and
+# its balancing, by clock group and then by place.
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.62

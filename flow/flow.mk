@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 OPENROAD_PYTHON = openroad -no_splash -threads $(NUM_CORES) -python -exit
 
 FLOW_SDC_FILES       := $(wildcard constraints/*.sdc)
-FLOW_SYNTH_FILES     := flow/config.mk flow/design_files.py flow/synth_arrays.tcl flow/check_sdc.tcl flow/endpoints.tcl $(FLOW_SDC_FILES)
+FLOW_SYNTH_FILES     := flow/config.mk flow/design_files.py flow/synth_arrays.tcl $(FLOW_SDC_FILES)
 FLOW_FLOORPLAN_FILES := flow/config.mk flow/pins.tcl flow/macros.tcl flow/macros_check.tcl flow/floorplan_post.tcl \
                         flow/endpoints.tcl flow/scan_replace.tcl flow/pdn.tcl flow/pdn_post.tcl $(FLOW_SDC_FILES)
 FLOW_GLOBAL_FILES    := flow/config.mk $(FLOW_SDC_FILES)
@@ -55,16 +55,23 @@ $(FLOW_STAMPS)/synth.hash: $(FLOW_STAMPS)/bump.done flow-inputs
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash
 	$(ORFS) clean_synth
 	$(ORFS) synth
+	touch $@
+
+# Every mode's SDC is checked on the synthesized netlist before the floorplan takes it.
+$(FLOW_STAMPS)/sdc_check.hash: $(FLOW_STAMPS)/synth.done flow-inputs
+	@flow/hash_inputs.sh $@ $(FLOW_RESULTS)/1_synth.odb flow/check_sdc.tcl flow/endpoints.tcl $(FLOW_SDC_FILES)
+
+$(FLOW_STAMPS)/sdc_check.done: $(FLOW_STAMPS)/sdc_check.hash
 	for sdc in $(FLOW_SDC_FILES); do \
 	  case $$sdc in */common.sdc|*/streams.sdc|*/scan.sdc) continue;; esac; \
 	  $(ORFS) run RUN_SCRIPT=flow/check_sdc.tcl RUN_LOG_NAME_STEM=1_check_$$(basename $$sdc .sdc) CHECK_SDC=$$sdc CORNERS= || exit 1; \
 	done
 	touch $@
 
-synth: $(FLOW_STAMPS)/synth.done
+synth: $(FLOW_STAMPS)/sdc_check.done
 
 # FLOORPLAN
-$(FLOW_STAMPS)/floorplan.hash: $(FLOW_STAMPS)/synth.done flow-inputs
+$(FLOW_STAMPS)/floorplan.hash: $(FLOW_STAMPS)/sdc_check.done flow-inputs
 	@flow/hash_inputs.sh $@ $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(FLOW_DIR)/bump/hme_bump.lef $(FLOW_FLOORPLAN_FILES)
 
 $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.hash
@@ -176,11 +183,15 @@ check-floorplan-fails: $(FLOW_STAMPS)/global_place.done $(FLOW_DIR)/settings.txt
 	@echo "check_floorplan fails as it should:"
 	@cat $(FLOW_TESTS)/damaged.log
 
-# The flow's own guards must stop on an SDC name that matches nothing and on overlapping banks.
+# The flow's own guards must stop on an SDC name that matches nothing, on an unconstrained endpoint in
+# capture mode and on overlapping banks.
 check-flow-fails: $(FLOW_STAMPS)/floorplan.done
 	@mkdir -p $(FLOW_TESTS)
 	! $(ORFS) run RUN_SCRIPT=flow/check_sdc.tcl RUN_LOG_NAME_STEM=test_unmatched CHECK_SDC=tests/flow/unmatched.sdc CORNERS=
 	grep -q 'match nothing' $(FLOW_LOGS)/test_unmatched.log
+	! $(ORFS) run RUN_SCRIPT=flow/check_sdc.tcl RUN_LOG_NAME_STEM=test_capture_unclocked \
+	  CHECK_SDC=tests/flow/capture_unclocked.sdc CORNERS=
+	grep -q 'endpoints are unconstrained' $(FLOW_LOGS)/test_capture_unclocked.log
 	! DAMAGE_IN=$(FLOW_RESULTS)/2_2_floorplan_macro.odb openroad -no_splash -threads $(NUM_CORES) -exit \
 	  tests/flow/macro_overlap.tcl > $(FLOW_TESTS)/macro_overlap.log 2>&1
 	grep -q 'overlaps' $(FLOW_TESTS)/macro_overlap.log
