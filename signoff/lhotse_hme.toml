@@ -41,7 +41,13 @@ reason = "test_mode holds the synchronized reset inactive, so rst_n reaches only
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by placement before the clock tree; the RTL ties scan_out low"
+reason = "scan chains are stitched after the clock tree and its balancing, by clock group and then by place; the RTL ties scan_out low"
+
+# POWER
+# The workload's bench run prints the span in which the pipeline is full and every unit repeats one interval's work.
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 # STRUCTURE
 [[allow]]

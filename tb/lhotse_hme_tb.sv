@@ -143,6 +143,7 @@ module lhotse_hme_tb;
   int blocks_opened;
   int blocks_started;
   int start_cycle [MAX_RES];
+  real start_ns [MAX_RES];
   bit frame_open;
   bit grid_known;
   int grid_origin;
@@ -622,6 +623,7 @@ module lhotse_hme_tb;
     end
 
     start_cycle[block] = cycle;
+    start_ns[block] = $realtime;
     blocks_started++;
     res_due.push_back(cycle + LATENCY);
     if (frame_block(result) == frame_length[result] - 1)
@@ -707,11 +709,45 @@ module lhotse_hme_tb;
     endcase
   endfunction
 
+  // POWER WINDOW
+  // In a run of blocks f to g that start exactly one interval apart, only those blocks are in flight from the result
+  // of f to the result of g - 3, so every unit repeats one interval's work there. The power check takes its
+  // activity from that span of the longest run.
+  localparam int POWER_MIN_INTERVALS = 16;
+  int power_from_cycle;
+  int power_to_cycle;
+
+  task automatic print_power_window();
+    int run_first;
+    int best_first;
+    int best_last;
+    run_first = 0;
+    best_first = 0;
+    best_last = 0;
+    for (int block = 1; block < blocks_started; block++) begin
+      if (start_cycle[block] - start_cycle[block - 1] != INTERVAL)
+        run_first = block;
+      if (block - run_first > best_last - best_first) begin
+        best_first = run_first;
+        best_last = block;
+      end
+    end
+    if (best_last - 3 - best_first < POWER_MIN_INTERVALS)
+      fail($sformatf("the longest run of blocks one interval apart gives a full pipeline for %0d intervals, fewer than %0d",
+                     best_last - 3 - best_first, POWER_MIN_INTERVALS));
+    power_from_cycle = start_cycle[best_first] + LATENCY;
+    power_to_cycle = start_cycle[best_last - 3] + LATENCY;
+    $display("FIGURE power_window_cycles %0d", power_to_cycle - power_from_cycle);
+    $display("FIGURE power_from_ns %0.1f", start_ns[best_first] + LATENCY * period_ns);
+    $display("FIGURE power_to_ns %0.1f", start_ns[best_last - 3] + LATENCY * period_ns);
+  endtask
+
   // BUSY COUNTERS
   // The counters read enables inside the design by name, which a netlist does not keep, so only the RTL build of
   // make sim defines BUSY_COUNTERS. They count from the cycle after the first block start to the last result.
 `ifdef BUSY_COUNTERS
   localparam int BUSY_UNITS = 16;
+  localparam int BUSY_MAX_CYCLES = 100000;
   localparam string BUSY_NAMES [BUSY_UNITS] = '{
     "coarse_lanes", "half_array", "full_array", "satd",
     "sram_f0", "sram_f1", "sram_f2", "sram_f3", "sram_h0", "sram_h1",
@@ -723,6 +759,7 @@ module lhotse_hme_tb;
   int busy_at_result [BUSY_UNITS];
   int busy_first_start = -1;
   int busy_last_result = -1;
+  int busy_running [BUSY_UNITS][BUSY_MAX_CYCLES];
 
   // Arrays
   assign busy_now[0] = dut.u_coarse.search_active;
@@ -751,9 +788,12 @@ module lhotse_hme_tb;
         busy_first_start = cycle;
       return;
     end
-    for (int unit = 0; unit < BUSY_UNITS; unit++)
+    for (int unit = 0; unit < BUSY_UNITS; unit++) begin
       if (busy_now[unit] === 1'b1)
         busy_total[unit]++;
+      if (cycle < BUSY_MAX_CYCLES)
+        busy_running[unit][cycle] = busy_total[unit];
+    end
     if (m_res_valid) begin
       busy_at_result = busy_total;
       busy_last_result = cycle;
@@ -766,6 +806,14 @@ module lhotse_hme_tb;
     $display("FIGURE busy_window_cycles %0d", window);
     for (int unit = 0; unit < BUSY_UNITS; unit++)
       $display("FIGURE busy_%s %0.1f", BUSY_NAMES[unit], 100.0 * busy_at_result[unit] / window);
+
+    // Power window
+    if (power_to_cycle >= BUSY_MAX_CYCLES || power_from_cycle <= busy_first_start)
+      fail($sformatf("the power window, cycles %0d to %0d, lies outside the busy counts", power_from_cycle, power_to_cycle));
+    window = power_to_cycle - power_from_cycle;
+    for (int unit = 0; unit < BUSY_UNITS; unit++)
+      $display("FIGURE power_busy_%s %0.1f", BUSY_NAMES[unit],
+               100.0 * (busy_running[unit][power_to_cycle] - busy_running[unit][power_from_cycle]) / window);
   endtask
 `else
   task automatic count_busy();
@@ -882,6 +930,7 @@ module lhotse_hme_tb;
       $display("FIGURE lanes %0d", lanes_figure);
       $display("FIGURE block_interval_cycles %0d", interval_max);
       $display("FIGURE latency_cycles %0d", latency_seen);
+      print_power_window();
       print_busy();
     end
     $display("%0d results and %0d readback words checked, %0d resets, %0d cycles", results_checked, readbacks_checked,
