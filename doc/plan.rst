@@ -501,14 +501,17 @@ array and macro works in it. A unit is busy in a cycle as follows:
 
 The planned share is that of one interval of 80 cycles, from the pipeline
 table and the port schedule, and for a memory it is the mean over its banks.
-The measured share comes from ``make sim RUN="+test=workload +case=workload"``
-at commit dfa54a4, which counts the enables above from the cycle after the
-first block start to the last result (Top-level testbench, Runs). This window
-is 6,232 cycles long and holds the 72 blocks of two 12x3 frames of noise
-texture: one interval for each block but the last, three more at the change
-of frame while the second frame's prologue strips come in, and the 312 cycles
-of the last block. A unit with a fixed amount of work per block is
-therefore busy for 72 x 80 / 6,232 = 92.4% of its planned share.
+
+Power is taken over a window of the workload run in which the pipeline is
+full. The bench finds the longest run of blocks f to g that start exactly one
+interval apart. From the result of block f to the result of block g - 3 only
+these blocks are in flight, so every unit repeats one interval's work there.
+The bench prints the window's bounds as ``power_from_ns`` and
+``power_to_ns``, and the sign-off power check and the IR maps take their
+activity from it. In the workload run (two 12x3 frames of noise texture) the
+window is blocks 0 to 35 of the first frame, 2,560 cycles (32 intervals) from
+607.4 to 3,016.4 ns. The measured share below counts the enables above in that
+window (``make sim RUN="+test=workload +case=workload"`` at f344f36).
 
 .. list-table::
    :header-rows: 1
@@ -520,46 +523,43 @@ therefore busy for 72 x 80 / 6,232 = 92.4% of its planned share.
    * - coarse lanes
      - 71 cycles
      - 88.8%
-     - 82.0%
+     - 88.8%
    * - half-level array
      - 63 cycles
      - 78.8%
-     - 72.8%
+     - 78.8%
    * - full-level array
      - 54 cycles
      - 67.5%
-     - 62.4%
+     - 67.5%
    * - SATD unit
      - 23 cycles
      - 28.8%
-     - 26.6%
+     - 28.8%
    * - F0, F1, F2, F3
      - 108 to 162 reads, 80 writes
      - 58.8% to 75.6%
-     - 59.0%, 58.8%, 59.0%, 59.1%
+     - 69.9%, 69.3%, 69.3%, 69.9%
    * - H0, H1
      - 60 to 105 reads, 20 writes
      - 50.0% to 78.1%
-     - 52.5%, 52.5%
+     - 58.2%, 58.2%
    * - Q0, Q1
      - 27 reads, 3 writes
      - 18.8%
-     - 17.2%, 17.2%
+     - 18.4%, 18.5%
    * - C0, C1
      - 37 reads on both banks, 21 writes on each
      - 72.5%
-     - 66.7%, 66.7%
+     - 72.5%, 72.5%
    * - R0, R1
      - 1 read, 1 write
      - 1.25%
-     - 1.0%, 1.0%
+     - 1.1%, 1.1%
 
-The arrays match the schedule exactly, since 82.0% of 6,232 cycles is 71
-cycles for each of the 72 blocks, and likewise 63, 54 and 23. With the 92.4%
-taken out, the memories come to 63.8% (F), 56.8% (H), 18.6% (Q) and 72.2% (C)
-of an interval, inside the planned ranges and within 0.3 points of the planned
-Q and C shares. R is lower than planned because the top row of a frame reads
-nothing from it.
+The arrays match the schedule exactly. The memories lie inside their planned
+ranges, and Q and C within 0.4 points of their planned shares. R is lower
+than planned because the top row of a frame reads nothing from it.
 
 Several units are idle by the schedule:
 
@@ -578,13 +578,6 @@ Several units are idle by the schedule:
 Note that the port schedule counts all eight half rows of a block against
 each C bank, while each bank takes four of them, so a C bank is planned at 58
 of 80 cycles and not 62.
-
-The power check takes its activity from the whole workload run of 6,958
-cycles, with the reset, the first frame's prologue and the drain, in which
-the blocks fill 5,760 cycles (82.8%). The switching of a unit with a fixed
-amount of work per block is therefore 82.8% of its full-rate value there. The
-IR target applies 1.25 times the workload's power, which covers this
-(1 / 0.828 = 1.21).
 
 Reset
 -----
