@@ -18,8 +18,9 @@ if {$failed} {
 }
 
 # UNCONSTRAINED ENDPOINTS
-# In shift, scan_en holds every clock gate's SE at 1, where OpenSTA passes no clock edge, so the gated
-# registers look unconstrained there. Shift is reported only; sign-off times it.
+# In shift, scan_en holds every clock gate's SE at 1, and OpenSTA then finds no path between gated registers,
+# so they look unconstrained there, as do the registers behind the false-pathed stream inputs. Shift is
+# reported only; sign-off times it.
 source flow/endpoints.tcl
 if {[file tail $sdc] ne "shift.sdc"} {
   set unbounded [unbounded_endpoints]

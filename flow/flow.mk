@@ -189,9 +189,9 @@ check-flow-fails: $(FLOW_STAMPS)/floorplan.done
 	@mkdir -p $(FLOW_TESTS)
 	! $(ORFS) run RUN_SCRIPT=flow/check_sdc.tcl RUN_LOG_NAME_STEM=test_unmatched CHECK_SDC=tests/flow/unmatched.sdc CORNERS=
 	grep -q 'match nothing' $(FLOW_LOGS)/test_unmatched.log
-	! $(ORFS) run RUN_SCRIPT=flow/check_sdc.tcl RUN_LOG_NAME_STEM=test_capture_unclocked \
-	  CHECK_SDC=tests/flow/capture_unclocked.sdc CORNERS=
-	grep -q 'endpoints are unconstrained' $(FLOW_LOGS)/test_capture_unclocked.log
+	! $(ORFS) run RUN_SCRIPT=flow/check_sdc.tcl RUN_LOG_NAME_STEM=test_capture_gates_open \
+	  CHECK_SDC=tests/flow/capture_gates_open.sdc CORNERS=
+	grep -q 'endpoints are unconstrained' $(FLOW_LOGS)/test_capture_gates_open.log
 	! DAMAGE_IN=$(FLOW_RESULTS)/2_2_floorplan_macro.odb openroad -no_splash -threads $(NUM_CORES) -exit \
 	  tests/flow/macro_overlap.tcl > $(FLOW_TESTS)/macro_overlap.log 2>&1
 	grep -q 'overlaps' $(FLOW_TESTS)/macro_overlap.log
