@@ -329,3 +329,42 @@ and the west-edge clock buffer that set the VSS figure on the copy (2.74%)
 reads less with the tree of 7a1d2bf. runs/ir_map_vdd.png and
 runs/ir_map_vss.png are the maps of this run. The ECO's repair step adds
 11 cells to this database, which was not checked again.
+
+Full-rate power window
+----------------------
+
+Every IR figure above was taken at the power of the whole workload run:
+6,958 cycles with the reset, the first frame's prologue and the drain, in
+which the blocks fill 5,760 cycles (82.8%). The maps at 1.25 times that
+power therefore stood at about 1.25 x 0.828 = 1.035 times the full-rate
+power, and sign-off's ir check (2.4% at 1.0 times) at 0.828 times.
+
+From f344f36 the workload run prints the span in which the pipeline is full,
+and sign-off's power settings take it as their window (``from_ns =
+"power_from_ns"``, ``to_ns = "power_to_ns"``). The IR maps read sign-off's
+power table, so they use the same window. ``make sim RUN="+test=workload
++case=workload"`` at f344f36:
+
+.. code-block:: text
+
+   FIGURE power_window_cycles 2560
+   FIGURE power_from_ns 607.4
+   FIGURE power_to_ns 3016.4
+   FIGURE power_busy_coarse_lanes 88.8
+   FIGURE power_busy_half_array 78.8
+   FIGURE power_busy_full_array 67.5
+   FIGURE power_busy_satd 28.8
+
+The four arrays are busy for exactly their planned share of an interval
+there, against 82.0%, 72.8%, 62.4% and 26.6% from the first block start to
+the last result, and less again over the whole run. The run fails when the
+longest stretch of full intervals is shorter than 16; the config case, whose
+frames are short, gives 8 and fails that way when run as a workload.
+
+No routed database has been judged with the window yet. Scaled from the
+records (cells and table macros at full rate), the power is about 158 to
+163 mW against the 138.5 mW used, and since a static drop scales with the
+load, sign-off's VSS 2.19% and VDD 2.14% on the routed database of 7a1d2bf
+would be about 2.5 to 2.6% and 2.4 to 2.5% at full rate, at or over the 2.4%
+bar on both rails.
+That is an estimate, not a run.

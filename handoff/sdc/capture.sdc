@@ -8,8 +8,8 @@
 create_clock -name clk -period 941 [get_ports clk]
 
 # MODE
-set_case_analysis 1 [get_ports test_mode]  ;# test mode: clock gates held open
-set_case_analysis 0 [get_ports scan_en]    ;# capture cycle: every scan flop takes D at speed
+set_case_analysis 1 [get_ports test_mode]  ;# test mode: synchronized reset held inactive
+set_case_analysis 0 [get_ports scan_en]    ;# capture cycle: every scan flop takes D at speed, clock gates on their own enables
 
 # CLOCK UNCERTAINTY
 set_clock_uncertainty -setup 28 [all_clocks]

@@ -8,7 +8,7 @@
 create_clock -name clk -period 941 [get_ports clk]
 
 # MODE
-set_case_analysis 0 [get_ports test_mode]  ;# functional mode: clock-gate test enables held off
+set_case_analysis 0 [get_ports test_mode]  ;# functional mode: rst_n resets through the synchronizer
 set_case_analysis 0 [get_ports scan_en]    ;# functional mode: every scan flop takes D
 
 # CLOCK UNCERTAINTY

@@ -8,8 +8,8 @@
 create_clock -name scan_clk -period 10000 [get_ports clk]
 
 # MODE
-set_case_analysis 1 [get_ports test_mode]  ;# test mode: clock gates held open
-set_case_analysis 1 [get_ports scan_en]    ;# shift: every scan flop takes SI
+set_case_analysis 1 [get_ports test_mode]  ;# test mode: synchronized reset held inactive
+set_case_analysis 1 [get_ports scan_en]    ;# shift: every scan flop takes SI and every clock gate is open
 
 # CLOCK UNCERTAINTY
 set_clock_uncertainty -setup 28 [all_clocks]
