@@ -11,7 +11,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #   M8 2.0 um straps every 6.25 um, spanning 100 um:      3.6 mV
 #   M7 0.544 um every 10.88 um, fed by M8 every 6.25 um:  0.1 mV
 #   M6 0.288 um every 10.88 um, fed by M7:                0.5 mV
-#   M5 0.12 um every 10.8 um, fed by M6:                  1.4 mV
+#   M5 0.216 um every 10.8 um, fed by M6:                 0.8 mV
 #   M1 and M2 rails, fed by M5:                           0.3 mV
 # With about 2 mV in the via stacks and the spreading at the bumps, the grid drops about 10 mV (1.4%).
 # West of the first VSS column at 75 um the ground current runs one way along M8 only, which made VSS the
@@ -25,7 +25,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 1.5
+# The M5 straps were the largest share of the worst drops when each layer's resistance was halved in turn on the
+# placed database, and at 0.216 um each takes about two more of the 225 M5 tracks in its 10.8 um.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 5.184 -pitch 10.8 -offset 1.452
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.152 -pitch 10.88 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.896 -pitch 10.88 -offset 3.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 2.0
@@ -73,10 +75,21 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # 4 nm past the 2 um halo, so the ground rail on their lower edge reached into an equal halo and pdngen gave
 # it no M5 via across the banks. That left 50 um of rail between the channels with no feed.
 set halo $::env(MACRO_ROWS_HALO_X)
-define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_64x256 fakeram7_128x64 fakeram_256x64} \
+define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_64x256 fakeram_256x64} \
   -voltage_domains CORE -halo [lrepeat 4 [expr {$halo - 0.1}]]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 5.152 -pitch 10.88 -offset 1.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+
+# The current-block banks on the north edge were the worst point of both rails on the routed database of
+# 7a1d2bf. A bank is 21.6 um tall, so at the pitch above only two M6 straps of each net took its current up to
+# M7. They get twice as many.
+define_pdn_grid -name sram_current -macro -cells {fakeram7_128x64} \
+  -voltage_domains CORE -halo [lrepeat 4 [expr {$halo - 0.1}]]
+add_pdn_stripe -grid sram_current -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid sram_current -layer M6 -width 0.288 -spacing 2.432 -pitch 5.44 -offset 1.5
+add_pdn_connect -grid sram_current -layers {M4 M5}
+add_pdn_connect -grid sram_current -layers {M5 M6}
+add_pdn_connect -grid sram_current -layers {M6 M7} -cut_pitch 0.078
