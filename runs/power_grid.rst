@@ -368,3 +368,103 @@ load, sign-off's VSS 2.19% and VDD 2.14% on the routed database of 7a1d2bf
 would be about 2.5 to 2.6% and 2.4 to 2.5% at full rate, at or over the 2.4%
 bar on both rails.
 That is an estimate, not a run.
+
+Grid for the full-rate window (2377003)
+---------------------------------------
+
+With the window the grid that passed on 7a1d2bf is expected to miss on both
+rails (above), so it was mended before the next layout. Its worst point on
+7a1d2bf, for both rails, was the current-block bank u_cur_bank0 on the north
+edge, with u_cur_bank1 next to it. A bank is 16.72 by 21.6 um, and at the
+SRAM grid's M6 pitch of 10.88 um only two M6 straps of each net crossed it to
+take its current up to M7.
+
+No workload table exists for a new layout before sign-off, so the probes
+used a proxy on the placed database of this build (global placement of
+6940b2d, legalized on a copy): ``report_power`` at TT with OpenSTA's default
+activity (``make ir-dev-power``), the combinational cells' power scaled by
+0.3 to the share of the workload tables, 0.8 uW added to each flip-flop for
+the clock tree that is not built yet, and the specification's macro
+figures, 173 mW in all as in the 7a1d2bf maps. On the banks it gives
+16.8 mV (VDD) and 17.3 mV (VSS) against 17.9 and 18.3 mV in those maps, but
+its worst VSS point, 27.1 mV on the north-east edge, is not one that the
+workload tables showed, so it overstates the arrays there. The probe scripts
+stayed outside the repository.
+
+Each layer's resistance halved in turn, worst drop in mV (VDD, VSS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - halved
+     - worst VDD
+     - worst VSS
+     - u_cur_bank0 VDD, VSS
+   * - none
+     - 17.2
+     - 27.1
+     - 16.8, 17.3
+   * - M1 and M2
+     - 16.8
+     - 23.2
+     - 16.8, 17.3
+   * - M5
+     - 15.7
+     - 22.2
+     - 15.6, 16.0
+   * - M6
+     - 16.1
+     - 25.9
+     - 14.7, 15.8
+   * - M7
+     - 17.0
+     - 26.9
+     - 16.3, 16.3
+   * - M8 and M9
+     - 15.3
+     - 25.4
+     - 13.9, 14.8
+   * - V1 to V4
+     - 16.4
+     - 24.6
+     - 16.4, 16.8
+
+M5 is the largest share away from the banks and M6 at the banks. The grid
+was then drawn again on the same database (pdngen after removing the grid
+and bumps, then flow/pdn_post.tcl, which reproduced the stock figures
+exactly):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - worst VDD
+     - worst VSS
+     - u_cur_bank0 VDD, VSS
+   * - 6940b2d
+     - 17.2
+     - 27.1
+     - 16.8, 17.3
+   * - M6 over the current banks at 5.44 um
+     - 17.2
+     - 27.1
+     - 12.2, 12.0
+   * - core M5 0.216 um
+     - 16.8
+     - 22.1
+     - 16.8, 17.3
+   * - both (2377003)
+     - 14.1
+     - 22.1
+     - 12.2, 12.0
+   * - M5 0.312 um and the banks' M6
+     - 20.2, at a cell beside Q0
+     - 20.6
+     - 12.2, 12.0
+
+The 0.312 um straps left a region by the quarter bank worse, so 0.216 um
+was taken. An M5 track is 0.048 um, so a 0.216 um strap takes about two
+tracks more than a 0.12 um one, two straps in each 10.8 um of 225 tracks.
+The extra M6 straps lie over the two banks only. This is a probe on a proxy
+power, not a sign-off figure. The grid's own figures come from sign-off's ir
+check on its routed database, which has not run yet.
