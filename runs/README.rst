@@ -449,3 +449,53 @@ database of 72f9bc2.
      - routes unchanged
      - 26 flavour swaps, 22 of them on clock cells; 37 slew pins at FF, 19 at SS
      - eco.rst, signoff.rst
+   * - SDC check by mode on the synthesized netlist
+     - 5cfa509
+     - synthesis and the SDC check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - capture held to the func rule and passes; shift has 12,367 unconstrained ends, reported; the bad capture input fails with 11,980
+     - constraints.rst
+   * - workload power window, bench on the RTL
+     - f344f36
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,560 cycles of full pipeline, 607.4 to 3,016.4 ns; arrays busy for exactly their planned share
+     - power_grid.rst
+   * - grid probes on a proxy power, placed database of this build
+     - 6940b2d placement, grids of 6940b2d and 2377003
+     - global placement, legalized copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - at 173 mW: banks 16.8 to 12.2 mV (VDD) and 17.3 to 12.0 mV (VSS), worst VSS 27.1 to 22.1 mV
+     - power_grid.rst
+   * - fanout limit at placement, grid of 6940b2d, synthesis reused
+     - 5af80ce flow with the 6940b2d grid
+     - global route with repair
+     - -29.55 at the end of the global-route stage
+     - -0.121
+     - +3.32
+     - 0 after 10 extra iterations
+     - n/r
+     - 99 nets split by 248 buffers at placement; at least 5 pins over the slew limit on the estimate (414.9 ps), against 1 on 7a1d2bf
+     - placement.rst
+   * - layout of 2377003, synthesis reused
+     - 2377003
+     - clock tree, running at the end of the session
+     - -16.6 after placement repair
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 107 nets split by 247 buffers; early sign-off and the floorplan check pass on its global placement
+     - placement.rst

@@ -67,3 +67,60 @@ item but the scan chains, which are not stitched yet:
 
 Not run yet: scan stitching, the clock tree, hold repair, routing and the
 whole sign-off run. The global placement alone takes most of the CI time.
+
+Fanout limit at placement (5af80ce)
+-----------------------------------
+
+The only signal pins over the slew limit on the routed database of 7a1d2bf
+were far loads of one net of 100 loads that the global-route estimate had
+kept under the limit (global_route.rst). A fanout limit of 64 at global
+route made it worse, so the limit now applies in the placement repair
+(flow/place_repair.tcl), where ``repair_design`` runs a second time under it
+and the new buffers are placed with everything else. The limit is set in
+that step alone, since the stage's SDC is copied from the floorplan's.
+
+Two layouts ran with it in this session, each from a build folder that held
+only the synthesis of the same netlist (md5 9795a9afd757):
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - grid
+     - fanout repair
+     - setup after placement repair
+     - reached
+   * - trial at 6940b2d with the limit
+     - 6940b2d
+     - 99 nets, 248 buffers
+     - +23 ps, no end failing
+     - global route (below)
+   * - 2377003
+     - 2377003
+     - 107 nets, 247 buffers
+     - -16.6 ps, 2 ends
+     - clock tree, still running at the end of the session
+
+On the trial the tree stage ended at wns -22.04 ps, tns -110.92 ps and
+hold +9.57 ps, with hold repair stopped at its buffer bound (3,134 hold
+buffers). The largest net degree at global route fell from 101 to 71. Its
+global-route stage (8 threads, 2 h 0 min beside the other build) ended
+worse than the same stage of 7a1d2bf:
+
+.. code-block:: text
+
+                          trial, limit at placement   7a1d2bf
+   wns max                 -29.55                      -18.45
+   tns max                -120.90                      -62.08
+   worst slack min           3.32                        5.22
+   max slew, worst pins    _305873_/B 414.85, _302806_/B 413.86,
+                           _225121_/Y 371.52, wire44977/A 356.79 ...   1 pin over
+
+The stage's slew repair had found 303 pins over the limit at its start and
+mended them, so the pins over at its end appeared later in the stage, after
+hold repair had stopped at its buffer bound. Their cause was not traced in
+this session. The limit stays in 2377003, whose own global route decides
+it; it is not yet shown to mend the routed slew it was aimed at.
+``signoff run --early`` on the global placement of 2377003 passed its five
+checks (lock, placement, constrained, exceptions, sdc), and
+``make check-floorplan`` passed, with scan_chains open as before.
