@@ -487,7 +487,7 @@ database of 72f9bc2.
      - +3.32
      - 0 after 10 extra iterations
      - n/r
-     - 99 nets split by 248 buffers at placement; at least 5 pins over the slew limit on the estimate (414.9 ps), against 1 on 7a1d2bf
+     - 99 nets split by 248 buffers at placement; 5 pins over the slew limit on the estimate (worst 414.9 ps), against 1 on 7a1d2bf
      - placement.rst
    * - layout of 2377003, synthesis reused
      - 2377003

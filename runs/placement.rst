@@ -114,7 +114,8 @@ worse than the same stage of 7a1d2bf:
    tns max                -120.90                      -62.08
    worst slack min           3.32                        5.22
    max slew, worst pins    _305873_/B 414.85, _302806_/B 413.86,
-                           _225121_/Y 371.52, wire44977/A 356.79 ...   1 pin over
+                           _225121_/Y 371.52, wire44977/A 356.79,
+                           _315249_/B 337.23 (5 pins)                 1 pin over
 
 The stage's slew repair had found 303 pins over the limit at its start and
 mended them, so the pins over at its end appeared later in the stage, after
