@@ -43,6 +43,16 @@ repair_timing -setup -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -rep
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# SLEW AFTER HOLD REPAIR
+# Hold repair and the resizing after it change nets that the first slew repair had passed. On the global
+# routes of 5af80ce five pins ended the stage over the slew limit, four of them single loads 90 to 100 um
+# from their driver, so slew and capacitance are repaired once more.
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 check_placement -verbose
 
 report_tns
