@@ -176,6 +176,7 @@ dict for {inst level} $depth {
 
 set moved_loads 0
 set worst 0
+set far_loads {}
 dict for {inst level} $depth {
   set input [$inst findITerm A]
   set driver [[$input getNet] getFirstOutput]
@@ -199,10 +200,36 @@ dict for {inst level} $depth {
       incr moved_loads
     }
     if {$distance > $branch_limit} {
-      puts "cts: [$inst getName] stays [expr {$distance / $dbu}] um from its feed [[$driver getInst] getName]"
+      lappend far_loads [list $inst $driver $distance]
     }
   }
   set worst [expr {max($worst, $distance)}]
+}
+
+# REPEATERS ON LONG BRANCHES
+# A buffer still over 60 um from its feed gets a repeater halfway. On the global routes of 2377003 the F
+# macros' four clock buffers hung 79 to 89 um from one branch buffer that also fed 21 other loads; their
+# inputs had slews of 353 to 368 ps and the F write-data ends missed hold by 53 ps after hold repair had
+# spent its bound.
+set repeaters 0
+foreach far_load $far_loads {
+  lassign $far_load inst driver distance
+  set name clkbuf_repeater_$repeaters
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  lassign [[$inst findITerm A] getAvgXY] found x y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set repeater [odb::dbInst_create $block $master $name]
+  $repeater setLocation [expr {($x + $driver_x) / 2 - [$master getWidth] / 2}] \
+    [expr {($y + $driver_y) / 2 - [$master getHeight] / 2}]
+  $repeater setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$repeater findITerm A] connect [$driver getNet]
+  [$repeater findITerm Y] connect $net
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $net
+  puts "cts: [$inst getName] [expr {$distance / $dbu}] um from its feed [[$driver getInst] getName], repeater $name"
+  incr repeaters
 }
 
 # A branch left without loads is taken out.
@@ -217,8 +244,9 @@ dict for {key insts} $branches {
     }
   }
 }
-puts "cts: $moved_loads tree buffers fed from a nearer branch, $emptied empty branches removed,\
-  longest branch wire now [expr {$worst / $dbu}] um"
+puts "cts: $moved_loads tree buffers fed from a nearer branch, $repeaters repeaters, $emptied empty branches\
+  removed, longest branch wire before the repeaters [expr {$worst / $dbu}] um"
+detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean clock arrival at the registers, so the SDC is read again.
