@@ -208,7 +208,7 @@ dict for {inst level} $depth {
 
 # REPEATERS ON LONG BRANCHES
 # A buffer still over 60 um from its feed gets a repeater halfway. On the global routes of 2377003 the F
-# macros' four clock buffers hung 79 to 89 um from one branch buffer that also fed 21 other loads; their
+# macros' four clock buffers hung on one branch buffer of 21 loads, two of them 79 and 89 um away; their
 # inputs had slews of 353 to 368 ps and the F write-data ends missed hold by 53 ps after hold repair had
 # spent its bound.
 set repeaters 0

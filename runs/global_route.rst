@@ -714,3 +714,58 @@ left at 325 to 368 ps on the stage's own estimate, so the change traded one
 routed slew miss for about 2,900 estimated ones. It was taken out, and the
 stage ran again on the same tree database to restore its result. The net
 stays open under electrical in signoff/pending.
+
+Layout of 2377003: the F macros' clock branch
+---------------------------------------------
+
+The layout of 2377003 (the mended grid and the fanout limit at placement,
+placement.rst) went through its tree and global route on 8 threads, with
+the final slew repair of 46fc854 added to this stage. The tree stage ended
+at wns -55.97 ps, tns -174.4 ps and hold +8.85 ps on placement estimates,
+again with hold repair stopped at its bound (3,149 buffers). The global
+route had no overflow after the extra iterations, and the layer use was
+within a point of the trial's on the old grid (M5 20.9% against 19.6%, M6
+26.7% against 26.4%). Timing on the global routes was another matter:
+
+.. code-block:: text
+
+                                  2377003                 trial on the old grid
+   after routing, before repair   -290.58 / -92.32 ns     -221.85 / -68.50 ns
+     worst hold                   -105.79                 -14.39
+   after setup repair             -24.21
+   hold repair                    1,070 buffers, bound reached, hold -53.07 ps
+   after hold repair              -78.40 / -9.08 ns
+   end of the stage               -42.71 / -2.85 ns       -29.55 / -0.121 ns
+     worst hold                   -83.87                  +3.32
+     pins over the slew limit     4                       5
+
+Every hold end that repair left was a write input of an F bank (``wd_in``
+and ``we_in`` of all four, -50 to -53 ps), and the four slew pins were the
+inputs of the F macros' own clock buffers:
+
+.. code-block:: text
+
+   clkbuf_u_ref_full_bank3.u_macro/A     320.00  368.28  -48.28 (VIOLATED)
+   clkbuf_u_ref_full_bank2.u_macro/A     320.00  368.03  -48.03 (VIOLATED)
+   clkbuf_u_ref_full_bank1.u_macro/A     320.00  354.12  -34.12 (VIOLATED)
+   clkbuf_u_ref_full_bank0.u_macro/A     320.00  352.74  -32.74 (VIOLATED)
+
+The tree stage feeds each macro's clock buffer from the branch that feeds
+the nearest register leaf. In this tree all four F buffers hung on
+``clkbuf_4_11_0_clk_regs``, a BUFx12f of 21 loads, and the buffers of banks
+2 and 3 sat 79 and 89 um from it (the tree stage's "stays ... from its
+feed" lines). Balanced on placement estimates, the F clocks were timed at the
+fast corner 43 ps after the strip write buffers that launch into them
+(hold -4.7 ps on ``u_ref_full_bank2.u_macro/wd_in[41]``, read from the tree
+database); on the global routes that branch's slew put them some 100 ps
+later, which no bounded hold repair can make up at 2 to 3 buffers an end.
+The trial had the same distances but fed bank 3 from another branch.
+
+Fix (6282bdc): after the branch wires are re-fed, a tree buffer still more
+than 60 um from its feed gets a BUFx8 repeater halfway, and the tree is
+legalized before the balancing measures it. On the tree database of this
+layout (after its balancing, so not the state the stage will see) the same
+code placed five repeaters: the buffers of F banks 2 and 3, the above-row
+bank's buffer (63 um) and the two first buffers after the clock port's
+wire buffer (80 and 101 um). This database was not routed in
+detail; the tree and global route run again from its placement.
