@@ -46,7 +46,7 @@ estimate_parasitics -global_routing
 
 # SLEW AFTER HOLD REPAIR
 # Hold repair and the resizing after it change nets that the first slew repair had passed. On the global
-# routes of 5af80ce five pins ended the stage over the slew limit, four of them single loads 90 to 100 um
+# routes of 5af80ce five pins ended the stage over the slew limit, four of them single loads 95 to 119 um
 # from their driver, so slew and capacitance are repaired once more.
 global_route -start_incremental
 repair_design_helper

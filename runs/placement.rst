@@ -99,7 +99,7 @@ only the synthesis of the same netlist (md5 9795a9afd757):
      - 2377003
      - 107 nets, 247 buffers
      - -16.6 ps, 2 ends
-     - clock tree, still running at the end of the session
+     - global route (global_route.rst)
 
 On the trial the tree stage ended at wns -22.04 ps, tns -110.92 ps and
 hold +9.57 ps, with hold repair stopped at its buffer bound (3,134 hold
@@ -119,9 +119,14 @@ worse than the same stage of 7a1d2bf:
 
 The stage's slew repair had found 303 pins over the limit at its start and
 mended them, so the pins over at its end appeared later in the stage, after
-hold repair had stopped at its buffer bound. Their cause was not traced in
-this session. The limit stays in 2377003, whose own global route decides
-it; it is not yet shown to mend the routed slew it was aimed at.
+hold repair and the resizing round. Read on the trial's global-route
+database, four of them are the single loads of two-pin nets whose ends lie
+95 to 119 um apart (driven by two BUFx16f wire buffers, a BUFx3 and an
+OA211x2, with 35 to 45 fF of wire each), and the fifth is an AOI21x1 driving a write-data
+pin of F bank 0 over 21 um. The stage now repairs slew once more at its end
+(46fc854). The global route of 2377003 (global_route.rst) was decided by
+the F macros' clock branch, so the limit is not yet shown to mend the
+routed slew it was aimed at.
 ``signoff run --early`` on the global placement of 2377003 passed its five
 checks (lock, placement, constrained, exceptions, sdc), and
 ``make check-floorplan`` passed, with scan_chains open as before.
