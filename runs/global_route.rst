@@ -740,7 +740,7 @@ within a point of the trial's on the old grid (M5 20.9% against 19.6%, M6
      pins over the slew limit     4                       5
 
 The final slew repair of 46fc854 found 23 signal pins over the limit at its
-start, all made after the first repair, and mended them with 7 resized
+start and mended them with 7 resized
 cells and 22 buffers on 17 nets; it does not touch clock nets. Every hold
 end that repair left was a write input of an F bank (``wd_in``
 and ``we_in`` of all four, -50 to -53 ps), and the four slew pins were the
