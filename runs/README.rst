@@ -490,12 +490,12 @@ database of 72f9bc2.
      - 99 nets split by 248 buffers at placement; 5 pins over the slew limit on the estimate (worst 414.9 ps), against 1 on 7a1d2bf
      - placement.rst
    * - layout of 2377003, synthesis reused
-     - 2377003
-     - clock tree, running at the end of the session
-     - -16.6 after placement repair
+     - 2377003, with the final slew repair of 46fc854
+     - global route with repair
+     - -42.71 at the end of the global-route stage (-55.97 after the tree)
+     - -2.854
+     - -83.87 (F bank write inputs)
+     - 0 after the extra iterations
      - n/r
-     - n/r
-     - n/r
-     - n/r
-     - 107 nets split by 247 buffers; early sign-off and the floorplan check pass on its global placement
-     - placement.rst
+     - 107 nets split by 247 buffers at placement; early sign-off and the floorplan check pass on its global placement; the four F macro clock buffers' inputs at 353 to 368 ps; not routed in detail
+     - placement.rst, global_route.rst
