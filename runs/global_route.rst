@@ -772,3 +772,27 @@ code placed five repeaters: the buffers of F banks 2 and 3, the above-row
 bank's buffer (63 um) and the two first buffers after the clock port's
 wire buffer (80 and 101 um). This database was not routed in
 detail; the tree and global route run again from its placement.
+
+Tree with branch repeaters (6282bdc)
+------------------------------------
+
+The tree and global route of the same placement ran again at 6282bdc on 8
+threads. The tree stage placed 19 repeaters, on branches of 60 to 124 um
+(the buffers of F banks 2 and 3 at 79 and 89 um, five leaf buffers 93 to
+124 um from ``clkbuf_4_15_0_clk_regs`` and ``clkbuf_u_above_bank0``, and
+the first buffer after the clock port at 101 um). The balancing target
+rose from 502 to 523 ps. The tree stage ended at wns -67.65 ps, tns
+-277.5 ps and hold +5.11 ps, with hold repair again at its bound (3,147
+buffers); the worst setup end is the coarse search's pair stage, as
+before, launched from lane wrap registers behind five balance stages.
+On the global routes, before any repair:
+
+.. code-block:: text
+
+                          6282bdc        2377003 (no repeaters)
+   wns max                -229.82        -290.58
+   tns max                -52.73 ns      -92.32 ns
+   worst slack min        -17.65         -105.79
+   overflow               0              0
+
+The F write inputs no longer lead hold before repair.
