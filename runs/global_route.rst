@@ -795,4 +795,5 @@ On the global routes, before any repair:
    worst slack min        -17.65         -105.79
    overflow               0              0
 
-The F write inputs no longer lead hold before repair.
+No end, the F write inputs included, is more than 17.7 ps short of hold
+before repair, against 105.8 ps on the earlier tree.
