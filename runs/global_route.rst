@@ -797,3 +797,20 @@ On the global routes, before any repair:
 
 No end, the F write inputs included, is more than 17.7 ps short of hold
 before repair, against 105.8 ps on the earlier tree.
+
+The stage's repair then ran as follows (stage log, 8 threads):
+
+.. code-block:: text
+
+   slew repair                 422 pins, 617 buffers on 366 nets
+   after setup repair          wns -72.76 ps, pair_sum[3][7] of coarse lane 7 (was -24.21)
+   hold repair                 -17.66 to +11.57 ps, 1,068 buffers, bound reached while
+                               raising ends toward the 20 ps margin
+   after hold repair           wns -93.15 ps, tns -2.856 ns (was -78.40, -9.08 ns)
+
+Hold is met with the tree's repeaters, but setup is led by the coarse
+search's pair stage, 73 ps short after setup repair against 24 ps on the
+earlier tree. Its launching lane wrap registers sit behind five balance
+stages, and the balancing target rose by 21 ps with the repeaters. That
+stage, not the F banks, is what this layout has to mend before a detailed
+route.
