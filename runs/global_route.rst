@@ -810,7 +810,8 @@ The stage's repair then ran as follows (stage log, 8 threads):
 
 Hold is met with the tree's repeaters, but setup is led by the coarse
 search's pair stage, 73 ps short after setup repair against 24 ps on the
-earlier tree. Its launching lane wrap registers sit behind five balance
-stages, and the balancing target rose by 21 ps with the repeaters. That
+earlier tree. On the earlier tree its launching lane wrap registers sat
+behind five balance stages (read on that tree database), and the balancing
+target rose by 21 ps with the repeaters. That
 stage, not the F banks, is what this layout has to mend before a detailed
 route.
