@@ -499,3 +499,13 @@ database of 72f9bc2.
      - n/r
      - 107 nets split by 247 buffers at placement; early sign-off and the floorplan check pass on its global placement; the four F macro clock buffers' inputs at 353 to 368 ps; not routed in detail
      - placement.rst, global_route.rst
+   * - tree with branch repeaters, same placement
+     - 6282bdc
+     - global route, in the resizing round at the end of the session
+     - -93.15 after hold repair (-72.76 after setup repair, -67.65 after the tree)
+     - -2.856
+     - +11.57 after hold repair
+     - 0 after the extra iterations
+     - n/r
+     - 19 repeaters; worst hold on the global routes before repair -17.65 ps, against -105.79 ps without them
+     - global_route.rst
