@@ -501,11 +501,11 @@ database of 72f9bc2.
      - placement.rst, global_route.rst
    * - tree with branch repeaters, same placement
      - 6282bdc
-     - global route, in the resizing round at the end of the session
-     - -93.15 after hold repair (-72.76 after setup repair, -67.65 after the tree)
-     - -2.856
-     - +11.57 after hold repair
+     - global route with repair
+     - -73.25 at the end of the global-route stage (-93.15 after hold repair, -67.65 after the tree)
+     - -0.266
+     - +11.02
      - 0 after the extra iterations
      - n/r
-     - 19 repeaters; worst hold on the global routes before repair -17.65 ps, against -105.79 ps without them
+     - 19 repeaters; worst hold on the global routes before repair -17.65 ps, against -105.79 ps without them; no pin over the slew limit on the estimate; 9 ends fail setup, led by the coarse pair stage; not routed in detail
      - global_route.rst

@@ -808,6 +808,20 @@ The stage's repair then ran as follows (stage log, 8 threads):
                                raising ends toward the 20 ps margin
    after hold repair           wns -93.15 ps, tns -2.856 ns (was -78.40, -9.08 ns)
 
+The stage ended (1 h 50 min) at:
+
+.. code-block:: text
+
+                          6282bdc        2377003 (no repeaters)   7a1d2bf
+   wns max                -73.25         -42.71                   -18.45
+   tns max                -0.266 ns      -2.854 ns                -0.062 ns
+   worst slack min        +11.02         -83.87                   +5.22
+   pins over slew limit   0              4                        1
+
+Nine ends fail setup: four of ``u_coarse.g_lane[7].u_sad.pair_sum[3]``
+(-34.7 to -73.3 ps), two of ``u_full.u_sad.pair_sum[6]`` (-19.3 and
+-25.9 ps) and three SATD sums (-0.6 to -2.2 ps).
+
 Hold is met with the tree's repeaters, but setup is led by the coarse
 search's pair stage, 73 ps short after setup repair against 24 ps on the
 earlier tree. On the earlier tree its launching lane wrap registers sat
