@@ -119,8 +119,8 @@ reference memories is full (Lhotse-HME interface, Reference stream).
 Strip m can be taken from the second cycle after block m - 5 starts (grid
 phase 2) and must be complete 4 cycles before the phase 0 of block m - 4.
 While the full-level memory (F) is read, ``s_ref_tready`` is low in about half
-the cycles of phases 14 to 67, so the fetch unit must offer a beat on at least
-3 of every 4 cycles to hold T = 80.
+the cycles of phases 14 to 67, so the fetch unit must offer a beat on every
+cycle from grid phase 2 until the strip is complete to hold T = 80.
 
 Results
 ~~~~~~~
@@ -311,8 +311,8 @@ What the block assumes of its neighbours
 * The fetch unit supplies each strip as 80 rows, the block row's 16 with 32
   rows above and 32 below, padded above and below the frame, and sends the
   strips in raster order with the four-strip prologue.
-* The fetch unit offers a strip beat on at least 3 of every 4 cycles, which
-  holds T = 80 (Reference stream above).
+* The fetch unit offers a strip beat on every cycle from grid phase 2 of block
+  m - 5 until strip m is complete, which holds T = 80 (Reference stream above).
 * Frames are 3 to 480 blocks wide and 1 to 270 blocks high. Any other
   FRAME_SIZE written between frames is rejected and sets STATUS[0]. In an
   open frame the size is not checked and STATUS[0] does not change.

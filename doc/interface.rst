@@ -124,8 +124,8 @@ taken.
 Strip m can be taken from the second cycle after block m - 5 starts (grid
 phase 2) and must be complete 4 cycles before the phase 0 of block m - 4.
 While the full-level memory (F) is read, ``s_ref_tready`` is low in about half
-the cycles of phases 14 to 67, so the fetch unit must offer a beat on at least
-3 of every 4 cycles to hold T = 80.
+the cycles of phases 14 to 67, so the fetch unit must offer a beat on every
+cycle from grid phase 2 until the strip is complete to hold T = 80.
 
 Block packets and strips are delimited by count, 17 and 40 beats. A ``tlast``
 on any other of their beats, or none on beat 16 or 39, sets STATUS[4] and
