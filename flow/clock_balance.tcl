@@ -210,25 +210,18 @@ report_worst_slack -max
 set means [lsort -real [dict values [clock_leaves]]]
 puts [format "clock balance: %d buffers, leaf means now %.0f to %.0f ps" $::balance_buffers [lindex $means 0] [lindex $means end]]
 
-# LAUNCH STAGES FOR SETUP
+# SKEW FOR SETUP
 # A balancing chain brings a leaf to the target, and where that leaf launches a failing path into registers
 # that arrive earlier, the chain's delay comes off the path. On the routed database of 7f48591 the SAD pair
 # stage missed setup by 41 ps, launched from band selects behind five balance stages (clock at 500 ps) into
-# pair registers clocked at 423 ps. Such a leaf loses a stage at a time while the paths that its registers
-# capture keep the margin below in setup, and the functional paths that they launch keep a positive hold
-# slack. Shift paths into the next register's scan input are left to hold repair, which delays them at
-# that pin alone. The last stage of a chain, which stands among the sinks, always stays: on the global
-# routes of 0a82a45, leaves that had lost it hung their registers on the tree's upper nets, whose other
-# leaf buffers then saw input slews of up to 522 ps.
-# The path ends that find_timing_paths returns are freed by its next call, so each slack is read at once.
-proc worst_path_slack {args} {
-  set ends [sta::find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $ends]} {
-    return 1e3
-  }
-  return [expr {[[lindex $ends 0] slack] * 1e12}]
-}
-
+# pair registers clocked at 423 ps. Such a leaf loses a stage at a time, and a leaf that captures a failing
+# path gains one, while every path that the move makes worse keeps the margin below in setup and a positive
+# hold slack. Paths between two registers of one leaf keep their slack when the leaf moves, so they are left
+# out, and so are shift paths into a scan input, which hold repair delays at that pin alone. The last stage
+# of a chain, which stands among the sinks, always stays: on the global routes of 0a82a45, leaves that had
+# lost it hung their registers on the tree's upper nets, whose other leaf buffers then saw input slews of
+# up to 522 ps.
+# The path ends that find_timing_paths returns are freed by its next call, so each one is read at once.
 proc balance_stages {net} {
   set count 0
   while {1} {
@@ -240,51 +233,138 @@ proc balance_stages {net} {
   return $count
 }
 
-proc worst_functional_hold {clock_pins} {
-  foreach end [sta::find_timing_paths -from $clock_pins -path_delay min -group_path_count 200 -endpoint_path_count 1] {
-    if {![regexp {/(SI|SE)$} [get_full_name [sta::get_property $end endpoint]]]} {
-      return [expr {[$end slack] * 1e12}]
+# Clock net name of the register or macro that owns a timing pin, empty for a port or any other cell.
+proc clock_net_of {pin} {
+  if {[$pin is_top_level_port]} { return "" }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    set net [[$inst findITerm CLK] getNet]
+  } elseif {[string match fakeram* $master]} {
+    set net [[$inst findITerm clk] getNet]
+  } else {
+    return ""
+  }
+  if {$net eq "NULL"} { return "" }
+  return [$net getName]
+}
+
+# Worst slack in ps, and the far pin, of the paths that args select whose far register is not on net_name.
+# The far end is the startpoint for paths into the leaf and the endpoint for paths out of it.
+proc worst_crossing_slack {net_name far_side args} {
+  set worst 1e3
+  set far ""
+  foreach end [sta::find_timing_paths {*}$args -group_path_count 4000 -endpoint_path_count 8 -unique_paths_to_endpoint] {
+    if {[regexp {/(SI|SE)$} [get_full_name [sta::get_property $end endpoint]]]} continue
+    set pin [sta::get_property $end $far_side]
+    if {$pin eq "" || [clock_net_of $pin] eq $net_name} continue
+    set slack [expr {[$end slack] * 1e12}]
+    if {$slack < $worst} {
+      set worst $slack
+      set far [get_full_name $pin]
     }
   }
-  return 1e3
+  return [list $worst $far]
+}
+
+proc leaf_pins_of {net} {
+  set clock_pins {}
+  set data_pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lappend clock_pins {*}[get_pins "[$inst getName]/CLK"]
+    lappend data_pins {*}[get_pins "[$inst getName]/D"]
+  }
+  return [list $clock_pins $data_pins]
+}
+
+# Failing ends by leaf net, as launching and capturing leaves, with the worst slack of each.
+proc failing_leaves {} {
+  set launch [dict create]
+  set capture [dict create]
+  foreach end [sta::find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0] {
+    set slack [expr {[$end slack] * 1e12}]
+    foreach {side table} {startpoint launch endpoint capture} {
+      set pin [sta::get_property $end $side]
+      if {$pin eq ""} continue
+      set net_name [clock_net_of $pin]
+      if {$net_name eq ""} continue
+      if {![dict exists [set $table] $net_name] || $slack < [dict get [set $table] $net_name]} {
+        dict set $table $net_name $slack
+      }
+    }
+  }
+  return [list $launch $capture]
 }
 
 set setup_margin 20.0
+set hold_floor 0.0
+set setup_limit [expr {$setup_margin + $step}]
 for {set pass 1} {$pass <= 4} {incr pass} {
   estimate_parasitics -placement
-  set candidates [dict create]
-  foreach end [sta::find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0] {
-    set start [sta::get_property $end startpoint]
-    if {$start eq "" || [$start is_top_level_port]} continue
-    set inst [sta::sta_to_db_inst [$start instance]]
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match balance_* [[$driver getInst] getName]]} continue
-    dict set candidates [$net getName] 1
-  }
+  lassign [failing_leaves] launching capturing
   set removed 0
-  foreach net_name [dict keys $candidates] {
+  set added 0
+
+  # launching leaves lose a stage
+  dict for {net_name slack} $launching {
     set net [$block findNet $net_name]
-    if {[balance_stages $net] < 2} continue
-    set clock_pins {}
-    set data_pins {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set name [[$iterm getInst] getName]
-      lappend clock_pins {*}[get_pins "$name/CLK"]
-      lappend data_pins {*}[get_pins "$name/D"]
-    }
+    set stages [balance_stages $net]
+    if {$stages < 2} continue
+    lassign [leaf_pins_of $net] clock_pins data_pins
     if {![llength $clock_pins]} continue
-    if {[worst_path_slack -from $clock_pins -path_delay max] >= 0} continue
-    if {[worst_path_slack -to $data_pins -path_delay max] - $step < $setup_margin} continue
-    if {[worst_functional_hold $clock_pins] - $step < 0} continue
-    if {[remove_balance_stage $net]} {
+    lassign [worst_crossing_slack $net_name startpoint -to $data_pins -path_delay max -slack_max $setup_limit] \
+      into_setup into_from
+    lassign [worst_crossing_slack $net_name endpoint -from $clock_pins -path_delay min -slack_max $step] \
+      out_hold out_to
+    if {$into_setup - $step < $setup_margin} {
+      set verdict "kept: setup [format %.1f $into_setup] from $into_from"
+    } elseif {$out_hold - $step < $hold_floor} {
+      set verdict "kept: hold [format %.1f $out_hold] to $out_to"
+    } elseif {[remove_balance_stage $net]} {
+      set verdict removed
       incr removed
+    } else {
+      set verdict "kept: no stage"
     }
+    puts [format "clock balance: launch %s, %d stages, slack %.1f, %s" $net_name $stages $slack $verdict]
   }
-  puts "clock balance: setup pass $pass, [dict size $candidates] launching leaves behind balance stages, $removed stages removed"
-  if {!$removed} break
+
+  # capturing leaves gain a stage
+  dict for {net_name slack} $capturing {
+    if {[dict exists $launching $net_name]} continue
+    set net [$block findNet $net_name]
+    lassign [leaf_pins_of $net] clock_pins data_pins
+    if {![llength $clock_pins]} continue
+    lassign [worst_crossing_slack $net_name endpoint -from $clock_pins -path_delay max -slack_max $setup_limit] \
+      out_setup out_to
+    lassign [worst_crossing_slack $net_name startpoint -to $data_pins -path_delay min -slack_max $step] \
+      into_hold into_from
+    if {$out_setup - $step < $setup_margin} {
+      set verdict "kept: setup [format %.1f $out_setup] to $out_to"
+    } elseif {$into_hold - $step < $hold_floor} {
+      set verdict "kept: hold [format %.1f $into_hold] from $into_from"
+    } else {
+      set driver [$net getFirstOutput]
+      lassign [[$driver getInst] getLocation] x y
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && ([string match SDFH* $master] || [string match fakeram* $master])} {
+          lappend sinks $iterm
+        }
+      }
+      add_balance_buffers 1 [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] $sinks
+      set verdict added
+      incr added
+    }
+    puts [format "clock balance: capture %s, slack %.1f, %s" $net_name $slack $verdict]
+  }
+  puts "clock balance: setup pass $pass, [dict size $launching] launching and [dict size $capturing] capturing\
+    leaves, $removed stages removed and $added added"
+  if {!$removed && !$added} break
 }
 estimate_parasitics -placement
 report_worst_slack -max
