@@ -679,3 +679,66 @@ The latest registers are no longer the strip write buffers behind wide
 leaves, and the macro clocks, at most 505.9 ps, end the tree. The skew and
 insertion are still over the working aims of 60 and 350 ps. Sign-off's
 clock checks on this database are in signoff.rst.
+
+Skew on both sides of failing paths (b75f270)
+---------------------------------------------
+
+On the tree with branch repeaters (6282bdc) the stage ended at -67.65 ps,
+led by the coarse search's pair stage, and the launch-stage pass had not
+moved the leaves of that path. The pass chose its leaves from the 400
+worst failing ends and counted a leaf's own paths against a move, although
+a path between two registers of one leaf keeps its slack when the leaf
+moves.
+
+The pass in ``flow/clock_balance.tcl`` now takes every leaf that launches
+or captures a failing end, at placement parasitics before repair. A
+launching leaf behind a balance chain loses a stage, and a capturing leaf
+gains one BUFx4 at its sinks. Either move is made only while the paths it
+makes worse, between this leaf and any other, keep 20 ps of setup and a
+positive hold slack. Each leaf moves at most one stage a round, in up to
+four rounds.
+
+The stage ran twice from the placement of 2377003, once with both sides
+(8 threads) and once with the launch side alone (6 threads, for
+comparison). The stage log of the first read:
+
+.. code-block:: text
+
+   clock balance: setup pass 1, 52 launching and 325 capturing leaves, 24 stages removed and 265 added
+   clock balance: setup pass 2, 31 launching and 124 capturing leaves, 7 stages removed and 56 added
+   clock balance: setup pass 3, 22 launching and 77 capturing leaves, 0 stages removed and 5 added
+   clock balance: setup pass 4, 20 launching and 72 capturing leaves, 0 stages removed and 0 added
+
+Of the 661 moves tried, 262 were refused on hold and 42 on setup. The
+capturing leaves that gained a stage first were the pair registers of the
+coarse lanes and of the full refinement, with failing ends at -68 to -93
+ps before repair. The launch side alone removed 47 stages and left the
+pair stage as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree, after repair (placement parasitics)
+     - old pass (6282bdc)
+     - launch side only
+     - both sides (b75f270)
+   * - setup WNS
+     - -67.65 ps
+     - -67.65 ps
+     - -3.42 ps (``u_coarse.g_lane[7].u_sad.pair_sum[3][7]``)
+   * - setup TNS
+     - -277.5 ps
+     - -277.5 ps
+     - -3.42 ps, one end
+   * - hold
+     - +5.11 ps
+     - -8.53 ps
+     - -1.73 ps at a scan input (``u_full.u_loader.setup_base[0][7]``)
+   * - hold buffers
+     - 3,147 (bound)
+     - 3,147 (bound)
+     - 3,152 (bound)
+
+Hold repair still stops at its bound of 1.5% of the instances. The 326
+added stages raise the clock power, which has not been measured on this
+tree.
