@@ -509,3 +509,13 @@ database of 72f9bc2.
      - n/r
      - 19 repeaters; worst hold on the global routes before repair -17.65 ps, against -105.79 ps without them; no pin over the slew limit on the estimate; 9 ends fail setup, led by the coarse pair stage; not routed in detail
      - global_route.rst
+   * - skew on both sides of failing paths, same placement
+     - b75f270
+     - global route with repair
+     - -25.75 at the end of the global-route stage (-85.95 after hold repair, -3.42 after the tree)
+     - -0.046
+     - +8.66
+     - 0 after the extra iterations
+     - n/r
+     - 31 balance stages taken off launching leaves and 326 added on capturing leaves; 2 ends fail setup, both u_full pair_sum[6]; hold repair at its bound in both stages; not yet routed in detail
+     - clock_tree.rst, global_route.rst

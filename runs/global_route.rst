@@ -829,3 +829,56 @@ behind five balance stages (read on that tree database), and the balancing
 target rose by 21 ps with the repeaters. That
 stage, not the F banks, is what this layout has to mend before a detailed
 route.
+
+Skew on both sides of failing paths (b75f270)
+---------------------------------------------
+
+The tree of b75f270 (clock_tree.rst) went through the global-route stage
+from the same placement, on 8 threads, in 1 h 9 min (4,130 s, 7.4 GB). The
+stage log read:
+
+.. code-block:: text
+
+                          b75f270        6282bdc
+   wns max, before repair -194.29        -229.82
+   tns max, before repair -51.83 ns      -52.73 ns
+   worst slack min        -21.79         -17.65
+   overflow               0              0
+   slew repair            324 pins, 446 buffers on 271 nets
+   after setup repair     -0.001 ps      -72.76 ps
+   hold repair            +12.0 ps, 1,070 buffers (bound)
+   after hold repair      -85.95 ps      -93.15 ps
+   slew after hold repair 28 pins, 14 buffers on 11 nets, 17 resizes
+
+The stage ended at:
+
+.. code-block:: text
+
+                          b75f270        6282bdc        7a1d2bf
+   wns max                -25.75         -73.25         -18.45
+   tns max                -0.046 ns      -0.266 ns      -0.062 ns
+   worst slack min        +8.66          +11.02         +5.22
+
+Two ends fail setup, ``u_full.u_sad.pair_sum[6][8]`` (-25.75 ps) and
+``[6][7]`` (-19.86 ps); the next is at 0.00 ps. The coarse pair stage
+passes. The worst path is launched from ``u_full.band_half[0]`` behind six
+balance stages (clock at 525.1 ps) and captured behind a gate and the
+stage that the pass added (468.9 ps), with 99.6 ps in one wire buffer of
+the select's fanout:
+
+.. code-block:: text
+
+     7    5.9   25.8   34.8  524.6 ^ balance_1421/Y (BUFx4_ASAP7_75t_L)
+                25.8    0.5  525.1 ^ u_full.band_half[0]$_SDFF_PP0_/CLK (SDFHx4_ASAP7_75t_SL)
+     2   10.9   23.6   99.6  719.0 v wire40746/Y (BUFx12f_ASAP7_75t_SL)
+     ...
+     8    5.2   24.4   30.0 1468.0 ^ balance_3962/Y (BUFx4_ASAP7_75t_L)
+                24.5    0.8 1468.9 ^ u_full.u_sad.pair_sum[6][8]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                            -25.8   slack (VIOLATED)
+
+The pass took one stage off that launching leaf in its first round (-5.6
+ps then) and stopped there, because on placement parasitics before
+repair no end of the leaf failed any more. On the global routes the path
+is 26 ps short. The setup loss across hold repair came back in the
+resizing round, as on the earlier trees. This database has not been
+routed in detail.
