@@ -882,3 +882,14 @@ repair no end of the leaf failed any more. On the global routes the path
 is 26 ps short. The setup loss across hold repair came back in the
 resizing round, as on the earlier trees. This database has not been
 routed in detail.
+
+A trial counted every end within the 20 ps setup margin as failing in the
+same pass (one-line change, not committed). At the tree stage it removed
+41 stages and added 576, and ended with setup met (0.00 ps) and hold
+-8.86 ps at a scan input, against -3.42 and -1.73 ps. On the global
+routes before repair its worst hold was -55.96 ps (b75f270: -21.79), and
+after setup repair (+0.006 ps) hold repair stopped at its bound with the
+F bank 2 write inputs 12.8 ps short (tns -157.6 ps). Its extra moves took
+stages off write-buffer leaves that launch into the F banks, whose clocks
+arrive later on the global routes than the placement estimate shows. The
+trial was stopped there and b75f270 stays.
