@@ -519,3 +519,13 @@ database of 72f9bc2.
      - n/r
      - 31 balance stages taken off launching leaves and 326 added on capturing leaves; 2 ends fail setup, both u_full pair_sum[6]; hold repair at its bound in both stages; not yet routed in detail
      - clock_tree.rst, global_route.rst
+   * - detailed route and ECO of the two-sided skew tree
+     - b75f270
+     - ECO on the routed database (flow timing, extracted)
+     - +1.61 after the ECO (-43.93 routed, -0.63 after the resizer's swaps)
+     - 0.000
+     - +2.94 at the fast corner
+     - 0 at global route
+     - 0 router markers after 8 passes
+     - 127 flavour swaps by the resizer and 14 by the repair step; no pin over the slew limit; sign-off not yet run
+     - detailed_route.rst, eco.rst

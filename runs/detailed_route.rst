@@ -307,3 +307,70 @@ same two groups as on the global routes. No F read fails, and no clock pin
 is over the slew limit: all 39 are data pins, 38 of them the loads of one
 net, at most 349 ps. The typical corner, which this stage does not load,
 is read by the repair step in eco.rst.
+
+Skew on both sides of failing paths (b75f270)
+---------------------------------------------
+
+The global-route database of b75f270 (setup -25.75 ps on 2 ends, hold
++8.66 ps, no overflow; global_route.rst) was routed by ``make route`` on
+12 threads under jemalloc. The router took 4 h 24 min, peaked at 33.3 GB
+and left no violation. The last four markers, metal spacing on M3, needed
+a stubborn-tiles pass:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 75339.    (first pass, 57 min)
+   [INFO DRT-0199]   Number of violations = 9693.     (1 h 12 min)
+   [INFO DRT-0199]   Number of violations = 8655.     (1 h 4 min)
+   [INFO DRT-0199]   Number of violations = 202.      (40 min)
+   [INFO DRT-0199]   Number of violations = 14.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.        (stubborn tiles, 15 min)
+   Total wire length = 1696257 um.
+   [INFO ANT-0002] Found 0 net violations.
+
+The ECO stage's own timing on the extracted routes (slow and fast
+corners) then read:
+
+.. code-block:: text
+
+   tns max -1839.38
+   wns max -43.93
+   worst slack min -2.96
+   [INFO RSZ-0051] Resized 127 instances: 0 up, 0 up match, 0 down, 127 VT
+   tns max -0.63
+   wns max -0.63
+   eco: 0 slew and 0 capacitance misses
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - global routes, end of stage
+     - routed, extracted
+     - after 127 flavour swaps
+   * - setup WNS at SS
+     - -25.75 ps
+     - -43.93 ps
+     - -0.63 ps (1 end)
+   * - setup TNS at SS
+     - -0.046 ns
+     - -1.84 ns
+     - -0.63 ps
+   * - hold WNS, slow and fast corners
+     - +8.66 ps
+     - -2.96 ps
+     - -2.96 ps
+   * - pins over the 320 ps slew limit
+     - none on the estimate
+     - n/r
+     - none
+
+The end left is a coarse lane's SAD pair
+(``u_coarse.g_lane[7].u_sad.pair_sum[3][7]``), not the full-level pair
+that led on the global routes. The hold misses are F macro address inputs
+(banks 1 and 3, at most -1.9 ps in the ECO stage's report). Against the
+7a1d2bf route, no data pin is over the slew limit: the placement's split
+of nets of more than 64 loads removed the one net of 100 loads that held
+the 37 misses.

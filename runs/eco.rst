@@ -475,3 +475,59 @@ was stopped in its first round, with 30 swaps kept, to end the session's
 runs; it gave no figures. The slews of ``net34788``
 moved by 2 ps only and stay open (global_route.rst). The whole stage took
 31 minutes and the final stage 17.
+
+ECO stage on the routed database of b75f270
+-------------------------------------------
+
+``make eco`` ran on the detailed route of b75f270 (detailed_route.rst)
+with 12 threads. The resizer's threshold-voltage swaps took setup at SS
+from -43.93 ps to -0.63 ps (127 swaps). The repair step then read the SDC
+again after the SPEF, with all three corners, and found 12 hold ends and
+21 setup ends inside its 2 ps margins. It used its 400 trials in the
+first round and kept 14 swaps, 13 of them on clock cells. Rounds 2 and 3
+found no hold end and one setup end inside the margins, and had no trials
+left:
+
+.. code-block:: text
+
+   eco repair: round 1, 12 hold ends under zero
+   eco repair: round 1, 21 setup ends under zero
+   eco repair: round 2, 0 hold ends under zero
+   eco repair: round 2, 1 setup ends under zero
+   eco repair: 14 flavour swaps kept of 400 tried
+   eco: after repair
+   tns max 0.00
+   wns max 0.00
+   u_half.u_sad1.pair_sum[4][7]$_DFF_P_/D ... 1.61 (MET)         setup, slow
+   u_input.u_strip.beat_data[242]$_DFF_P_/D ... 7.72 (MET)       hold, slow
+   u_input.u_strip.beat_data[242]$_DFF_P_/D ... 6.32 (MET)       hold, typical
+   u_coarse.window_row[0][33]$_DFF_P_/D ... 2.94 (MET)           hold, fast
+   eco: 0 slew and 0 capacitance misses
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow timing, extracted
+     - before the resizer
+     - before the repair step
+     - after
+   * - setup, slow
+     - -43.93 ps
+     - -0.63 ps, 1 end
+     - +1.61 ps
+   * - hold, slow / typical / fast
+     - -2.96 ps (worst of slow and fast)
+     - -1.89 ps at the F bank 1 and 3 address inputs
+     - +7.72 / +6.32 / +2.94 ps
+   * - pins over the slew limit
+     - n/r
+     - none
+     - none
+
+This is the flow's own timing with the flow's SDC, in which shift and
+capture paths are timed together with func. It is not sign-off, which
+times each mode on its own and puts the port budgets at its own mean
+clock arrival; on the 7a1d2bf ECO the two agreed to within 0.3 ps
+(signoff.rst). The stage took 67 minutes, against 31 on the 7a1d2bf
+database, since it ran 400 trials against 153. Sign-off has not
+yet run on this database.
